@@ -110,6 +110,12 @@ congestion: $(REPORTS)/congestion_summary.txt
 $(REPORTS)/congestion_summary.txt: $(RESULTS)/5_dpl.odb flow/congestion.tcl
 	$(call OPENROAD_SCRIPT,congestion)
 
+# FOUR-STATE RESET CHECK
+.PHONY: four-state
+
+four-state:
+	python3 scripts/four_state.py
+
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the lock first, then the flow through global
 # placement with its own checks, the early sign-off run on that database, and
