@@ -110,6 +110,19 @@ congestion: $(REPORTS)/congestion_summary.txt
 $(REPORTS)/congestion_summary.txt: $(RESULTS)/5_dpl.odb flow/congestion.tcl
 	$(call OPENROAD_SCRIPT,congestion)
 
+# GDS
+# The kit has no layout for the fakeram macros, so they stay empty cells in the GDS.
+CELL_GDS := $(VT_FLAVORS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+
+.PHONY: gds
+gds: $(RESULTS)/9_final.gds
+
+$(RESULTS)/9_final.gds: $(RESULTS)/9_final.def flow/stream_gds.py
+	@mkdir -p $(LOGS)
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" -rd black_boxes="$(MACROS)" \
+	  -r flow/stream_gds.py > $(LOGS)/stream_gds.log 2>&1 || { tail -n 20 $(LOGS)/stream_gds.log; exit 1; }
+
 # FOUR-STATE RESET CHECK
 .PHONY: four-state
 

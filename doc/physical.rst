@@ -199,3 +199,45 @@ A later stepping, B1, adds two changes in metal only, using spare cells:
 
 No cell is added or moved, and every layer through M1 matches the base,
 because signal routing starts at M2.
+
+GDS
+---
+
+``make gds`` streams ``9_final.def`` to ``9_final.gds`` with
+``flow/stream_gds.py``, which KLayout runs in batch (``$PYTHON_EXE`` with the
+``klayout`` module runs it too, with the same settings as ``name=value``
+arguments). The script works as follows:
+
+* The DEF is read with the technology LEF, the three cell LEFs and the macro
+  LEFs, and with the layer map of the kit's ``asap7.lyt``. The .lyt names its
+  LEF relative to the DEF's folder, and a DEF read from another folder loses
+  every via of the technology LEF with only a warning. The script therefore
+  gives KLayout every LEF by its absolute path and reads nothing from the
+  DEF's folder.
+* The standard cells take their layout from the kit's L, R and SL GDS
+  libraries and stay instances under the top cell ``lopperblade``. Nothing
+  is flattened.
+* The kit has no layout for the fakeram macros, so they stay empty cells
+  (black boxes), and the log names each one. The sign-off decks take a macro
+  without GDS as a black box.
+* Placement blockages and regions are left out, since they are no mask data.
+
+The script then reads the written GDS back and fails if the top cell is not
+``lopperblade``, if a cell other than a fakeram is empty, if the number of
+cell instances differs from the DEF's components, if a via that the DEF names
+is missing or has no cut shape, if the via count differs from the DEF's, or if
+no signal net has a via. A placed DEF passes the last check only with
+``allow_unrouted=1``. A component whose master no LEF defines also fails it.
+
+What was run:
+
+* Run 4's placed DEF (``5_dpl.def``) streamed with ``allow_unrouted=1`` in
+  13 s. The GDS held 104,253 cell instances, the DEF's count, and 179,978
+  supply vias, with the 12 fakeram instances as empty cells. Without the flag
+  the script failed for want of signal vias, and with the cell LEFs left out
+  it failed on every master.
+* No routed DEF of the block exists yet. We routed a 30 x 20 um cut of run
+  4's placement (1,370 cells) in a scratch session and streamed it through
+  ``make gds`` in 10 s, with all 13,828 signal vias. With the technology LEF
+  left out, KLayout dropped VIA12 to VIA56 with warnings only, and the script
+  failed on each of them.
