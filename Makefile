@@ -123,6 +123,35 @@ $(RESULTS)/9_final.gds: $(RESULTS)/9_final.def flow/stream_gds.py
 	  -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" -rd black_boxes="$(MACROS)" \
 	  -r flow/stream_gds.py > $(LOGS)/stream_gds.log 2>&1 || { tail -n 20 $(LOGS)/stream_gds.log; exit 1; }
 
+# HAND-OFF VIEWS
+# One OpenROAD session writes the abstract and the netlist, one the parasitics, and one
+# each corner's timing model.
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := ss tt ff
+VIEW_SDC_FILES := $(patsubst constraints/%,$(VIEWS)/%,$(wildcard constraints/*.sdc))
+VIEW_LOG = $(LOGS)/views_$(1)$(if $(2),_$(2)).log
+VIEW_SESSION = VIEW=$(1) CORNER=$(2) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views.tcl > $(VIEW_LOG) 2>&1 \
+  || { tail -n 20 $(VIEW_LOG); exit 1; }
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDC_FILES) \
+  $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(RESULTS)/9_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(call VIEW_SESSION,abstract)
+
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(RESULTS)/9_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(call VIEW_SESSION,parasitics)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(RESULTS)/9_final.odb flow/views.tcl $(SDC_FILES)
+	$(call VIEW_SESSION,timing,$*)
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # FOUR-STATE RESET CHECK
 .PHONY: four-state
 

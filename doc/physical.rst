@@ -241,3 +241,73 @@ What was run:
   ``make gds`` in 10 s, with all 13,828 signal vias. With the technology LEF
   left out, KLayout dropped VIA12 to VIA56 with warnings only, and the script
   failed on each of them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of ``9_final.odb`` into
+``$(RESULTS)/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``lopperblade.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``: the pins,
+       and every layer that the block uses obstructed over the block
+   * - ``lopperblade.v``
+     - netlist without taps, fillers and decaps
+   * - ``lopperblade_ss.spef``, ``_tt``, ``_ff``
+     - parasitics extracted with the kit's ``rcx_patterns.rules``
+   * - ``lopperblade_ss.lib``, ``_tt``, ``_ff``
+     - timing models of functional mode from ``write_timing_model``
+   * - ``func.sdc``, ``shift.sdc``, ``crossings.sdc``
+     - copies of the constraints of both modes
+
+Each view comes from its own OpenROAD session: one for the abstract and the
+netlist, one for the parasitics, and one for each corner's timing model, with
+that corner's Liberty alone. With several corners loaded, the fast model
+would take the slow clock-to-output and hide hold misses at the top. The
+kit's extraction rules describe one corner, so the three SPEF files hold the
+same extraction.
+
+A timing session reads the corner's SPEF and then ``func.sdc`` with
+``scan_en`` held at 0, as sign-off reads it. It sets ``::clock_tree_built``
+when every clock port drives only buffers and inverters. Two steps guard
+against errors of ``write_timing_model`` that we measured on run 4's clock
+tree database (``6_cts.odb``) at ss:
+
+* ``set_driving_cell`` is read only for inputs that are no clock source. With
+  the driving cell on the clock ports, every clock arc, hold value and
+  clock-to-output of the model came out 30 to 39 ps larger, and every setup
+  value as much smaller.
+* The SPEF is read again just before the model is written. On a built tree
+  the SDC times the design to find the mean clock arrival, and a model
+  written after that was 22 to 29 ps slow at every output.
+
+Known limits:
+
+* The fakeram macros are black boxes in the GDS.
+* The fakeram views are typical only and are read at every corner, so a
+  model figure that rests on a macro's timing is an estimate.
+* The models hold none of the SDC's derates. With the derates unset, the ss
+  model of run 4's placed database was unchanged. The 5% OCV and the
+  macros' 10% derate must therefore be applied at the top.
+* Setup and hold are single values, and the Liberty lists VDD and VSS as
+  plain inputs without timing.
+* The SDC copies source ``/opt/signoff/sdc.tcl``, the installed sign-off
+  command's port budget helper, by its absolute path.
+
+What was run:
+
+* No final database exists yet. The views were written from copies of run
+  4's clock tree database (``6_cts.odb``) and placed database
+  (``5_dpl.odb``), with parasitics estimated from placement and written under
+  the SPEF names by hand, so their figures are estimates.
+* On the clock tree database the abstract, the netlist and the three models
+  took 4 min 47 s with two threads. Each model has the block's 107 ports and
+  VDD and VSS, the same pins as the LEF.
+* On the placed database the parasitics session failed, as it must with no
+  routing to extract. With placement estimates in its place, the three models
+  took 2 min 33 s. The same session extracted the routed cut above in 2 s.

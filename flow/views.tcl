@@ -1,0 +1,104 @@
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+set design $::env(DESIGN)
+set views $::env(RESULTS)/views
+set view $::env(VIEW)
+
+# LIBERTY OF ONE CORNER
+# Each timing view is written in a session of its own. With several corners loaded, the fast
+# view takes the slow clock-to-output, which hides hold misses at the top.
+if {$view eq "timing"} {
+  set corner $::env(CORNER)
+  foreach lib $::env(LIBERTY_FILES_[string toupper $corner]) {
+    read_liberty $lib
+  }
+}
+
+read_db $::env(RESULTS)/9_final.odb
+set block [ord::get_db_block]
+
+# ABSTRACT AND NETLIST
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Taps, fillers and decaps stay out of the netlist.
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+        lappend physical_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_only $views/$design.v
+}
+
+# PARASITICS
+# The kit's extraction rules describe one process corner, so one extraction serves every
+# timing corner and is written once for each.
+if {$view eq "parasitics"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  foreach corner $::env(CORNERS) {
+    write_spef $views/${design}_$corner.spef
+    if {![file exists $views/${design}_$corner.spef]} {
+      utl::error FLW 80 "No parasitics were extracted: the database has no routed nets"
+    }
+  }
+}
+
+# TIMING MODEL OF ONE CORNER
+if {$view eq "timing"} {
+  read_spef $views/${design}_$corner.spef
+
+  # CLOCK TREE
+  # The SDC counts the port budgets from the tree once one is built. A clock port that drives
+  # only buffers and inverters marks a built tree.
+  set ::clock_tree_built 1
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set lib_cell [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]]
+      if {$lib_cell eq "" || !([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])} {
+        set ::clock_tree_built 0
+        break
+      }
+    }
+  }
+  puts "clock tree built: $::clock_tree_built"
+
+  # CONSTRAINTS OF FUNCTIONAL MODE
+  # The model is of functional mode as sign-off reads it, so scan_en is held at 0 here, not
+  # left free as in the flow.
+  set ::env(SCAN_ENABLE_FREE) 0
+
+  # write_timing_model adds the clock port's driving cell to every arc that it writes, and
+  # OpenSTA cannot take a driving cell off a port once it is set. The SDC is therefore read with
+  # set_driving_cell narrowed to the inputs that are no clock source.
+  rename set_driving_cell set_driving_cell_sdc
+  proc set_driving_cell {args} {
+    set data_ports {}
+    foreach port [all_inputs -no_clocks] {
+      dict set data_ports [get_name $port] 1
+    }
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[dict exists $data_ports [get_name $port]]} {
+        lappend ports $port
+      }
+    }
+    set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
+  }
+  read_sdc [lindex $::env(SDC_FILES) 0]
+  rename set_driving_cell ""
+  rename set_driving_cell_sdc set_driving_cell
+
+  # TIMING MODEL
+  # On a built tree the SDC times the design to find the mean clock arrival. A model written
+  # after any timing update came out 22 to 29 ps slow at the outputs, so the parasitics are
+  # read again first, which drops what the update kept.
+  read_spef $views/${design}_$corner.spef
+  write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+}
