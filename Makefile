@@ -21,6 +21,8 @@ MACROS := fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_128x64
 # Low Vt comes first, so flops, ties and buffers are mapped to LVT.
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 CELL_LIBS_SS := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+CELL_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS_SS))
+CELL_LIBS_FF := $(subst _SS_,_FF_,$(CELL_LIBS_SS))
 SEQ_LIB_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -32,8 +34,16 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 export DESIGN RESULTS REPORTS THREADS LAG_CHANNELS CLOCK_PERIOD_PS PLATFORM_DIR
 export LIBERTY_FILES := $(CELL_LIBS_SS) $(MACRO_LIBS)
+export LIBERTY_FILES_SS := $(LIBERTY_FILES)
+export LIBERTY_FILES_TT := $(CELL_LIBS_TT) $(MACRO_LIBS)
+export LIBERTY_FILES_FF := $(CELL_LIBS_FF) $(MACRO_LIBS)
 export SEQ_LIB_SS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILES
 export TMPDIR := /tmp
+
+# Clock tree and repair: each macro clock pin leads the mean register arrival by this much,
+# and hold is repaired to this margin over the SDC's uncertainty, at every corner.
+export MACRO_CLOCK_LEAD ?= 40
+export HOLD_MARGIN ?= 10
 
 # The flow lets the resizer buffer scan_en and repair its paths; sign-off holds it per mode.
 export SCAN_ENABLE_FREE := 1
@@ -48,12 +58,16 @@ OPENROAD ?= openroad -no_init -exit
 OPENROAD_SCRIPT = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place ci-flow ci picture congestion clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final power-sources ci-flow ci picture congestion clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 pdn: $(RESULTS)/3_pdn.odb
 place: $(RESULTS)/5_dpl.odb
+cts: $(RESULTS)/6_cts.odb
+grt: $(RESULTS)/7_grt.odb
+route: $(RESULTS)/8_route.odb
+final: $(RESULTS)/9_final.odb
 ci-flow: $(RESULTS)/4_gpl.odb
 picture: $(REPORTS)/5_dpl.png
 
@@ -88,6 +102,11 @@ $(STAMPS)/pdn.sha256: $(RESULTS)/2_floorplan.odb FORCE
 $(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha256
 	$(call OPENROAD_SCRIPT,pdn)
 
+# FEED POINTS
+# The sign-off configuration's supply feed points are generated from the grid and committed.
+power-sources: $(RESULTS)/3_pdn.odb scripts/power_sources.py
+	openroad -python -exit scripts/power_sources.py $< signoff/lopperblade.sources.toml
+
 # GLOBAL PLACEMENT
 PLACE_HOOKS := $(wildcard flow/spares.tcl flow/scan_stitch.tcl)
 
@@ -103,6 +122,34 @@ $(STAMPS)/detail_place.sha256: $(RESULTS)/4_gpl.odb FORCE
 
 $(RESULTS)/5_dpl.odb: $(STAMPS)/detail_place.sha256
 	$(call OPENROAD_SCRIPT,detail_place)
+
+# CLOCK TREES
+$(STAMPS)/clock_tree.sha256: $(RESULTS)/5_dpl.odb FORCE
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/macro_clock.tcl flow/clock_tree.tcl $(SDC_FILES),$(THREADS) $(MACRO_CLOCK_LEAD) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+
+$(RESULTS)/6_cts.odb: $(STAMPS)/clock_tree.sha256
+	$(call OPENROAD_SCRIPT,clock_tree)
+
+# GLOBAL ROUTE AND REPAIR
+$(STAMPS)/global_route.sha256: $(RESULTS)/6_cts.odb FORCE
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/global_route.tcl $(SDC_FILES),$(THREADS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+
+$(RESULTS)/7_grt.odb: $(STAMPS)/global_route.sha256
+	$(call OPENROAD_SCRIPT,global_route)
+
+# DETAILED ROUTE
+$(STAMPS)/detail_route.sha256: $(RESULTS)/7_grt.odb FORCE
+	$(call stamp,$< $(RESULTS)/7_grt.guide flow/platform.tcl flow/detail_route.tcl,$(THREADS))
+
+$(RESULTS)/8_route.odb: $(STAMPS)/detail_route.sha256
+	$(call OPENROAD_SCRIPT,detail_route)
+
+# FILL, FINAL DATABASE, DEF AND NETLIST
+$(STAMPS)/final.sha256: $(RESULTS)/8_route.odb FORCE
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
+
+$(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256
+	$(call OPENROAD_SCRIPT,final)
 
 # CONGESTION ESTIMATE
 congestion: $(REPORTS)/congestion_summary.txt
@@ -166,7 +213,7 @@ SIGNOFF_CONFIG := signoff/lopperblade.toml
 
 ci:
 	python3 tests/model/test_model.py
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/4_gpl.odb

@@ -1,11 +1,11 @@
-include = "signoff/lopperblade.limits.toml"
+include = ["signoff/lopperblade.limits.toml", "signoff/lopperblade.sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/lopperblade/1_synth.v"
-odb = "build/lopperblade/6_final.odb"
-gds = "build/lopperblade/6_final.gds"
+odb = "build/lopperblade/9_final.odb"
+gds = "build/lopperblade/9_final.gds"
 
 # MACROS
 [[macro]]

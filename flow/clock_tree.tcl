@@ -1,0 +1,87 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/macro_clock.tcl
+read_db $::env(RESULTS)/5_dpl.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock nets are routed on M5 and above, and the tree builder sizes the tree from these values.
+set_wire_rc -clock -layer M5
+read_constraints
+set_dont_use $::env(DONT_USE)
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS OFF THE TREE
+set detached [detach_macro_clocks]
+
+# TREES
+# SLVT buffers: the tree is a few hundred cells, and each level is faster than in LVT, which
+# keeps insertion delay under 350 ps at the slow corner. The builder starts each tree at its
+# mid-south pin; the top level runs from there to the middle of the sinks (the trunk) and
+# carries the double-spacing rule. Each clock gate gets a subtree of its own, and levels
+# are balanced between gated and free branches.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
+  -balance_levels \
+  -apply_ndr root_only
+write_db $::env(RESULTS)/6_cts_tree.odb
+
+# From here on the port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS ON THEIR OWN BUFFERS
+attach_macro_clocks $detached clk_core BUFx4_ASAP7_75t_SL $::env(MACRO_CLOCK_LEAD) 60 $reports/macro_clocks.txt
+
+# LEGALIZE THE TREE
+detailed_placement
+estimate_parasitics -placement
+utl::teeFileBegin $reports/cts_tree.txt
+foreach corner {ss tt ff} {
+  puts "corner $corner"
+  report_clock_skew -setup -scenes $corner -digits 1
+}
+utl::teeFileEnd
+
+# REPAIR
+# Setup at ss, then hold at every corner. The delay cells that the platform bars (HB*xp67)
+# are freed for hold alone.
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+set before [llength [$block getInsts]]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+set_dont_use $::env(DONT_USE)
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+global_connect
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_placement_violations.txt
+estimate_parasitics -placement
+
+write_db $::env(RESULTS)/6_cts.odb
+
+# REPORTS
+utl::teeFileBegin $reports/cts_summary.txt
+puts "hold repair added $hold_buffers instances"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach corner {ss tt ff} {
+  puts "corner $corner setup"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  puts "corner $corner hold"
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  report_clock_skew -setup -scenes $corner -digits 1
+}
+report_design_area
+utl::teeFileEnd
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+foreach corner {ss tt ff} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_hold_$corner.txt
+}

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/checks.tcl
+read_db $::env(RESULTS)/8_route.odb
+set reports $::env(REPORTS)
+set block [ord::get_db_block]
+
+# FILL
+# Every free site gets a filler, so the rows and wells are continuous.
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose -report_file_name $reports/final_placement_violations.txt
+check_supplies
+
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which drops the router's patches.
+write_db $::env(RESULTS)/9_final.odb
+write_def $::env(RESULTS)/9_final.def
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match CORE_WELLTAP* [$master getType]] || [string match FILLER* [$master getName]]} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $::env(RESULTS)/9_final.v
+
+# TIMING WITH EXTRACTED PARASITICS
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+utl::teeFileBegin $reports/final_summary.txt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+foreach corner {ss tt ff} {
+  puts "corner $corner setup"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+  puts "corner $corner hold"
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  report_clock_skew -setup -scenes $corner -digits 1
+}
+report_design_area
+utl::teeFileEnd
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup.txt
+foreach corner {ss tt ff} {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_hold_$corner.txt
+}
