@@ -205,6 +205,34 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 four-state:
 	python3 scripts/four_state.py
 
+# CLOCK TREE MEASUREMENT
+# One session for each mode and corner, since one session with several corners mixes their
+# latencies. A run that stops before its verdict line fails.
+DATABASE ?= $(RESULTS)/9_final.odb
+CLOCK_CHECK_MODES ?= func shift
+CLOCK_CHECK_CORNERS ?= ss tt ff
+CLOCK_CHECK_TIMEOUT ?= 1800
+
+.PHONY: clock-check
+
+clock-check:
+	@mkdir -p $(REPORTS)/clock_check
+	@failed=0; \
+	for mode in $(CLOCK_CHECK_MODES); do \
+	  for corner in $(CLOCK_CHECK_CORNERS); do \
+	    log=$(REPORTS)/clock_check/$${mode}_$${corner}.log; \
+	    DATABASE=$(DATABASE) MODE=$$mode CORNER=$$corner timeout $(CLOCK_CHECK_TIMEOUT) \
+	      $(OPENROAD) scripts/clock_tree_check.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(clock|macro|parasitics|FAIL)' $$log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != PASS ]; then \
+	      echo "FAIL $$mode $$corner: exit $$status, see $$log"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; fi; \
+	exit $$failed
+
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the lock first, then the flow through global
 # placement with its own checks, the early sign-off run on that database, and
