@@ -146,6 +146,64 @@ the skew, and their enables are timed by the gates' own setup check.
 Insertion delay and skew are measured by a project script over every flop
 and macro clock pin.
 
+Clock tree measurement
+----------------------
+
+``scripts/clock_tree_check.tcl`` measures the built trees of one database in
+one mode and at one corner. ``make clock-check`` runs it for both modes
+(``func`` and ``shift``) at ss, tt and ff, one OpenROAD session each, because
+a session that holds several corners mixes their latencies. It measures
+``DATABASE`` (by default the final database), writes one log a run to
+``$(REPORTS)/clock_check/`` and fails if any run fails.
+
+Each run reads the mode's SDC with ``::clock_tree_built`` set, so that the
+port budgets take their reference pins from the tree, and then propagates
+every clock. On a routed database the parasitics are extracted with the
+kit's rules, as at sign-off. Before routing they are estimated from placement
+with clock wires on M5, as in the clock tree stage, and the log says which
+was used. Figures from such a database rest on estimated parasitics and are
+recorded as estimates.
+
+The sinks are the clock pins of every register, the reset synchronizers and
+the spare flops included, and the ``clk`` pin of every fakeram macro. Clock
+gates are not sinks. For each sink we take the latest rising arrival from the
+clock port with the SDC's derates, and for each clock we check:
+
+* the insertion delay at every sink, at most 350 ps.
+* the skew, the spread between the earliest and the latest sink, at most
+  80 ps.
+* the slew at each macro clock pin, at most 227 ps, the range in which the
+  fakeram views are characterized.
+* the slew at every pin of the tree (buffers, clock gates and sink pins)
+  against the mode's ``set_max_transition -clock_path`` limit, where it sets
+  one.
+
+Every arrival is taken at the late derate, so the skew holds no on-chip
+variation between early and late paths. Setup and hold carry that. The log
+also gives each macro's lead on the mean register arrival of its clock (about
+40 ps is planned) and the worst slew in each tree. Neither is judged. Our
+constraints set no clock-path slew limit yet, so the worst slew is for
+information. Setup, hold, the clock gating checks and the library limits on
+slew and capacitance are left to the sign-off command.
+
+A run that cannot measure fails. That covers a missing database, SDC or
+Liberty file, a clock that is not propagated or reaches no sink, a sink with
+no rising arrival or an ideal one, a macro that no clock reaches, and sinks
+with no buffer between them and the clock port, which is how a database from
+before the clock tree stage shows. The make target also fails a run that
+ends without its verdict line or runs past ``CLOCK_CHECK_TIMEOUT`` seconds.
+
+Note that in shift mode, with SE held at 1, OpenSTA passes only the falling
+edge through a clock gate. Every gated flop then has no rising arrival, and
+the shift runs fail on it.
+
+``tests/flow/test_clock_tree_check.sh`` breaks a copy of a clock tree
+database in two ways and expects a FAIL line that names the broken pin. One
+feeds the first macro's clock buffer from the clock port net, and the other
+puts four delay cells in front of one scan flop. It also expects the placed
+database beside it to fail for want of a tree, and the verdict on the
+unchanged database to agree with the figures that it prints.
+
 Timing plan
 -----------
 
