@@ -167,7 +167,7 @@ recorded as estimates.
 The sinks are the clock pins of every register, the reset synchronizers and
 the spare flops included, and the ``clk`` pin of every fakeram macro. Clock
 gates are not sinks. For each sink we take the latest rising arrival from the
-clock port with the SDC's derates, and for each clock we check:
+clock port with the OCV derates taken off, and for each clock we check:
 
 * the insertion delay at every sink, at most 350 ps.
 * the skew, the spread between the earliest and the latest sink, at most
@@ -178,8 +178,9 @@ clock port with the SDC's derates, and for each clock we check:
   against the mode's ``set_max_transition -clock_path`` limit, where it sets
   one.
 
-Every arrival is taken at the late derate, so the skew holds no on-chip
-variation between early and late paths. Setup and hold carry that. The log
+Insertion delay and skew are properties of the tree, so they are measured
+without the 5% OCV derates, which scale every arrival alike. Setup and hold
+carry the derates at sign-off. The log
 also gives each macro's lead on the mean register arrival of its clock (about
 40 ps is planned) and the worst slew in each tree. Neither is judged. Our
 constraints set no clock-path slew limit yet, so the worst slew is for
@@ -194,8 +195,9 @@ before the clock tree stage shows. The make target also fails a run that
 ends without its verdict line or runs past ``CLOCK_CHECK_TIMEOUT`` seconds.
 
 Note that in shift mode, with SE held at 1, OpenSTA passes only the falling
-edge through a clock gate. Every gated flop then has no rising arrival, and
-the shift runs fail on it.
+edge through a clock gate, although the gate passes the clock. The shift runs
+therefore lift the case value on ``scan_en`` for the measurement. The tree
+is the same in both modes.
 
 ``tests/flow/test_clock_tree_check.sh`` breaks a copy of a clock tree
 database in two ways and expects a FAIL line that names the broken pin. One

@@ -137,6 +137,17 @@ proc ::sta::set_slew_limit_clk {clock transition path_type min_max slew} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Insertion delay and skew are the tree's own, so the OCV derates come off. They scale
+# every arrival alike, and sign-off's slack checks carry them.
+unset_timing_derate
+
+# Shift mode holds scan_en, and so every clock gate's SE, at 1. OpenSTA then passes no
+# rising edge through the gate, although the gate passes the clock, so the case value is
+# lifted here. The tree is the same in both modes.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set clocks [all_clocks]
 if {[llength $clocks] == 0} {
   fail "setup $run: $sdc defines no clock"
