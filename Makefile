@@ -58,7 +58,7 @@ OPENROAD ?= openroad -no_init -exit
 OPENROAD_SCRIPT = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final power-sources ci-flow ci picture congestion clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final power-sources spare-map signoff ci-flow ci picture congestion clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -245,6 +245,25 @@ ci:
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/4_gpl.odb
+
+# SPARE-CELL MAP
+# doc/spare_cells.csv is generated from the final database and committed.
+spare-map: $(RESULTS)/9_final.odb scripts/spare_map.py
+	openroad -python -exit scripts/spare_map.py $< doc/spare_cells.csv
+
+# SIGN-OFF
+# Every stage to GDS, the sign-off command in both modes at every corner, then the
+# project's own checks on the final database. Each check runs even when an earlier one
+# fails, and the target fails if any did.
+signoff:
+	$(MAKE) final gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || failed=1; \
+	for check in clock-check scan-shift four-state; do \
+	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
+	done; \
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/9_final.odb || { echo "FAIL check_floorplan"; failed=1; }; \
+	exit $$failed
 
 # PICTURE
 $(REPORTS)/5_dpl.png: $(RESULTS)/5_dpl.odb flow/picture.py
