@@ -41,8 +41,9 @@ export SEQ_LIB_SS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE SDC_FILES
 export TMPDIR := /tmp
 
 # Clock tree and repair: each macro clock pin leads the mean register arrival by this much,
-# and hold is repaired to this margin over the SDC's uncertainty, at every corner.
-export MACRO_CLOCK_LEAD ?= 40
+# and hold is repaired to this margin over the SDC's uncertainty, at every corner. A 40 ps
+# lead put the earliest macro 80 ps before the latest register, at the skew limit.
+export MACRO_CLOCK_LEAD ?= 30
 export HOLD_MARGIN ?= 10
 
 # The flow lets the resizer buffer scan_en and repair its paths; sign-off holds it per mode.

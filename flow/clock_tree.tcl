@@ -11,22 +11,41 @@ set_dont_use $::env(DONT_USE)
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
+# CLOCK GATES AND ROOTS
+# ICGx2 in RVT puts every gated branch 30 ps behind the free ones, and the builder then pads
+# the whole tree to match. The gates take the SLVT ICGx4 instead, and each clock port gets
+# a BUFx24 right at its pin, so that the port's own driver sees no wire.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk_core clk_fabric} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMax]) / $dbu + 1.0}]
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $port -location [list $x $y] \
+    -buffer_name ${port}_root -net_name ${port}_root
+}
+detailed_placement
+
 # MACRO CLOCK PINS OFF THE TREE
 set detached [detach_macro_clocks]
 
 # TREES
 # SLVT buffers: the tree is a few hundred cells, and each level is faster than in LVT, which
 # keeps insertion delay under 350 ps at the slow corner. The builder starts each tree at its
-# mid-south pin; the top level runs from there to the middle of the sinks (the trunk) and
-# carries the double-spacing rule. Each clock gate gets a subtree of its own, and levels
-# are balanced between gated and free branches.
+# root buffer by the mid-south pin; the top level runs from there to the middle of the sinks
+# (the trunk) and carries the double-spacing rule. Each clock gate gets a subtree of its own.
+# Clusters of up to 30 sinks within 40 um save a level against the defaults.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
-  -balance_levels \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 40 \
   -apply_ndr root_only
 write_db $::env(RESULTS)/6_cts_tree.odb
 
@@ -37,7 +56,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON THEIR OWN BUFFERS
-attach_macro_clocks $detached clk_core BUFx4_ASAP7_75t_SL $::env(MACRO_CLOCK_LEAD) 60 $reports/macro_clocks.txt
+attach_macro_clocks $detached clk_core BUFx4_ASAP7_75t_SL $::env(MACRO_CLOCK_LEAD) 100 $reports/macro_clocks.txt
 
 # LEGALIZE THE TREE
 detailed_placement

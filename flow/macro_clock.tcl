@@ -142,11 +142,13 @@ proc attach_macro_clocks {detached clock buffer_master lead_ps radius_um report}
     lappend hung [list $iterm $buffer $x $py]
     incr index
   }
-  # Two passes: the first guesses the own buffer's delay, the second uses the measured one.
-  set delays [lrepeat [llength $hung] 25.0]
+  # The own buffer and its wires take about 50 ps at ss, plus 0.35 ps for each um from the
+  # source. The first pass chooses by that, the second adds each macro's measured error.
+  set slope 0.35
+  set offsets [lrepeat [llength $hung] 50.0]
   for {set pass 0} {$pass < 2} {incr pass} {
     set chosen {}
-    foreach entry $hung delay $delays {
+    foreach entry $hung offset $offsets {
       lassign $entry iterm buffer x y
       set best ""
       set best_cost 1e9
@@ -156,7 +158,7 @@ proc attach_macro_clocks {detached clock buffer_master lead_ps radius_um report}
         if {$distance > $radius_um} {
           continue
         }
-        set cost [expr {abs($arrival + $delay - $target) + 0.2 * $distance}]
+        set cost [expr {abs($arrival + $offset + $slope * $distance - $target)}]
         if {$cost < $best_cost} {
           set best_cost $cost
           set best [list $cnet $arrival $distance]
@@ -173,11 +175,11 @@ proc attach_macro_clocks {detached clock buffer_master lead_ps radius_um report}
       lappend chosen $best
     }
     estimate_parasitics -placement
-    set delays {}
+    set offsets {}
     foreach entry $hung best $chosen {
-      set iterm [lindex $entry 0]
-      set macro_arrival [macro_arrival $iterm $clock]
-      lappend delays [expr {$macro_arrival - [lindex $best 1]}]
+      lassign $best cnet arrival distance
+      set measured [expr {[macro_arrival [lindex $entry 0] $clock] - $arrival}]
+      lappend offsets [expr {$measured - $slope * $distance}]
     }
   }
   foreach entry $hung best $chosen {
