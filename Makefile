@@ -259,7 +259,7 @@ spare-map: $(RESULTS)/9_final.odb scripts/spare_map.py
 signoff:
 	$(MAKE) final gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || failed=1; \
 	for check in clock-check scan-shift four-state; do \
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
 	done; \

@@ -2,10 +2,14 @@ include = ["signoff/lopperblade.limits.toml", "signoff/lopperblade.sources.toml"
 design = "design.json"
 patience = 4
 
+# The build folder; make passes its own with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/lopperblade/1_synth.v"
-odb = "build/lopperblade/9_final.odb"
-gds = "build/lopperblade/9_final.gds"
+synth = "$build/lopperblade/1_synth.v"
+odb = "$build/lopperblade/9_final.odb"
+gds = "$build/lopperblade/9_final.gds"
 
 # MACROS
 [[macro]]
