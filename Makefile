@@ -234,6 +234,15 @@ clock-check:
 	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$failed
 
+# SCAN SHIFT SIMULATION
+SCAN_NETLIST ?= $(RESULTS)/9_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+
+.PHONY: scan-shift
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(RESULTS)/scan_shift
+
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and the lock first, then the flow through global
 # placement with its own checks, the early sign-off run on that database, and
