@@ -243,6 +243,110 @@ cluster holds NAND2, NOR2, INV, AND2, OR2, AOI21, OAI21, MUX2, XOR2, BUF, two
 SDFHx1 and tie cells. The gates are dont_touch with their inputs tied, and the
 flops are left free for the clock tree builder.
 
+Scan shift simulation
+---------------------
+
+``make scan-shift`` shifts a known pattern through every scan chain of a
+gate-level netlist in Icarus Verilog. It reads ``SCAN_NETLIST``, by default
+``$(RESULTS)/9_final.v``, and the chain table ``SCAN_CHAINS`` that
+``flow/scan_stitch.tcl`` writes, by default ``$(RESULTS)/scan_chains.tsv``.
+It works in ``$(RESULTS)/scan_shift/`` and ends with a ``SCAN SHIFT PASS`` or
+``SCAN SHIFT FAIL`` line, and its exit code follows that line.
+
+Before the simulation, ``scripts/scan_shift.py`` holds the netlist to the
+table. Every SDFH flop must be listed exactly once. The SI pin of each flop is
+traced back through buffers and inverters to the flop before it in the table,
+or to ``scan_in`` for the first, and a link that ends anywhere else is
+reported as a structure fault. The trace also counts the inverters on each
+link, so the expected data follow from the flops and inverters of each chain
+and not from an assumption of direct wires.
+
+The bench then does the following:
+
+* Both resets are held low for 16 cycles of both clocks with ``scan_en`` at 0
+  and released, and 8 more cycles run before ``scan_en`` rises.
+* The chains of each clock are shifted in turn at 100 MHz while the other
+  clock stands still, so a flop on the wrong clock fails. Each clock gets
+  twice the length of its longest chain plus 80 cycles, which fills every
+  chain and shifts its whole content out again.
+* Each chain gets a pattern of its own, 32 zeros, 32 ones and eight
+  alternations followed by a pseudo-random sequence, so that crossed chains
+  show.
+* Every bit at ``scan_out`` from the cycle in which the chain is full is
+  compared with the input, delayed by the chain length and inverted as the
+  chain's flops and inverters demand. An unknown bit counts as wrong, and the
+  first wrong bit of each chain is reported with its cycle.
+* After each of the last eight shift cycles of a clock, the state of every
+  flop is compared with the bit that its table position must hold. This
+  catches flops out of order, which the output stream alone cannot show.
+
+We simulate only the shift cone of the chains, that is, the cells that feed
+the SI, SE and clock pins of the scan flops and the scan outputs. D pins and
+clock gate enables are left open and read as unknown. A flop or clock gate
+that is not forced by ``scan_en`` therefore turns unknown and fails, whatever
+the functional state would have been. The reset logic is outside this cone,
+so the result does not depend on the reset state.
+
+Combinational cells and clock gates use the kit's Verilog models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. The kit has RVT models only,
+so every threshold flavour is mapped onto the RVT cell of the same function.
+The scan flops use our own model in ``scripts/scan_shift_cells.v``, because
+the kit's SDFH model runs about three times slower in Icarus and has no
+delay outside its specify block, which lets a flop behind more clock buffers
+sample its neighbour's new state. Our model delays QN by 10 ps, and every run
+first compares it with the kit's SDFHx1 from each state and for every input
+value with a clean clock. The chains are shared out over three simulations
+side by side (``--jobs``), each holding the cone of its own chains, because
+Icarus spends its time on the clock edges of every flop that it holds.
+
+A check that cannot run fails. This covers a missing simulator, model or
+input file, a netlist statement or table line that is not understood, a
+simulator that exits with an error or stops early, and a run longer than
+``--timeout`` (900 s).
+
+The simulation does not check:
+
+* shift timing. It has no delays, so setup and hold in shift mode are left to
+  the sign-off timing of the ``shift`` mode.
+* capture. The D pins are open, so the functional paths into the scan flops
+  are covered by the equivalence check and the bench on the netlist.
+* the reset synchronizers, which are off the chains.
+
+Results so far are below. The netlists were written from run 4's databases
+with ``write_verilog``, leaving out taps, fillers and decaps. The times were
+taken while flow runs shared the machine. The final netlist has not been
+checked yet, since no run has reached the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - result
+     - buffers on the chain paths
+     - time
+   * - run 4, ``5_dpl.odb``
+     - PASS, 8 chains, 18,758 flops, 19,412 bits out
+     - 2 to 8 a chain, the scan port buffers among them
+     - 95 to 124 s
+   * - run 4, ``6_cts.odb``
+     - PASS, 8 chains, 18,758 flops, 19,412 bits out
+     - 29 to 1,207 a chain, mostly hold buffers
+     - 128 to 159 s
+
+No chain path of either netlist holds an inverter.
+
+``tests/flow/test_scan_shift.sh`` takes a netlist and a chain table and
+expects PASS. It then writes a copy with one fault on chains of its own into a
+temporary folder: a link of chain 5 tied low, an open link on chain 2, two
+flops of chain 7 swapped, one flop of chain 3 with SE tied low, and SE tied
+low on a clock gate that drives chains 0 and 1 alone. It expects each of
+these chains to fail in the right way, with unknown bits where an input is
+open, and chains 4 and 6 to pass. It also expects a FAIL for a missing
+netlist, an unparsed statement, a cut chain table, a missing simulator and a
+time-out. On run 4's clock tree netlist its 15 cases pass in 4 to 6 minutes.
+The swapped flops pass the output stream, as they must, and fail the
+structure and flop state checks.
+
 Metal-only stepping
 -------------------
 

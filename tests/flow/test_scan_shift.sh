@@ -51,11 +51,11 @@ if python3 tests/flow/scan_shift_faults.py "$netlist" "$chains" "$work/faults.v"
     named=""
     while read -r chain kind; do
         case $kind in
-            wrong) pattern="^FAIL chain $chain shift: " ;;
-            unknown) pattern="^FAIL chain $chain shift: .*, [1-9][0-9]* of them unknown" ;;
-            order) pattern="^FAIL chain $chain order: " ;;
+            wrong) pattern="^FAIL chain $chain shift: " what="wrong bits" ;;
+            unknown) pattern="^FAIL chain $chain shift: .*, [1-9][0-9]* of them unknown" what="unknown bits" ;;
+            order) pattern="^FAIL chain $chain order: " what="flop order" ;;
         esac
-        judge "chain $chain fails on $kind bits" "$pattern" "$output"
+        judge "chain $chain fails on $what" "$pattern" "$output"
         named="$named $chain"
     done < <(grep -E '^[0-9]+ ' "$work/expected.txt")
     for chain in $(sed -n 's/^chain \([0-9]*\) on .*/\1/p' <<<"$output"); do
