@@ -135,7 +135,7 @@ Clock tree
 The ``clk_core`` tree is a trunk from the mid-south pin to the middle of the
 logic, then a balanced tree. Its wire parasitics are taken from M5, and the
 trunk has a non-default rule. Each macro clock pin (25 fF) is a sink of its
-own, driven from a branch timed to arrive about 40 ps ahead of the mean flop
+own, driven from a branch timed to arrive about 30 ps ahead of the mean flop
 arrival, inside the skew budget, so that the 55 ps hold at the macro inputs
 needs few delay cells. The macro clock slew stays within the macro's
 characterized 227 ps and the clock slew limit. The ``clk_fabric`` tree is
@@ -145,6 +145,29 @@ Clock gates sit a tree level ahead of their flops, so they are not counted in
 the skew, and their enables are timed by the gates' own setup check.
 Insertion delay and skew are measured by a project script over every flop
 and macro clock pin.
+
+The clock tree stage (``flow/clock_tree.tcl``) builds this as follows:
+
+* Every clock gate is an ICGx4 in SLVT, and each clock port drives a BUFx24
+  placed at its pin. The tree builder treats the gates as a tree of its own
+  and pads the faster of the two trees with delay buffers, so slow gated
+  branches set the insertion delay of the whole tree.
+* The builder uses SLVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx16f),
+  clusters of up to 30 sinks within 40 um, and the double-spacing rule on
+  the root nets. Clock wires over 60 um are buffered again afterwards to hold
+  the clock pin slew.
+* The SRAM clock pins are disconnected before the tree is built. Each then
+  gets a BUFx4 beside its pin, fed from the ungated tree net whose arrival,
+  plus a model of the buffer's own delay (50 ps and 0.35 ps for each um of
+  wire at ss), comes nearest the target. A second pass corrects the model
+  with each macro's measured delay. ``reports/macro_clocks.txt`` lists each
+  macro's source and lead.
+* Setup is repaired at ss and hold at ss, tt and ff, with the HB delay cells
+  allowed for hold only.
+
+Run 4 and run 5 show that this stock builder does not yet meet 350 ps and
+80 ps (runs/clock-tree-4.rst). A trunk of our own with the gates placed a level
+ahead of their flops is the next step.
 
 Clock tree measurement
 ----------------------
