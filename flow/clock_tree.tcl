@@ -74,15 +74,7 @@ foreach corner {ss tt ff} {
 utl::teeFileEnd
 
 # REPAIR
-# Setup at ss, then hold at every corner. The delay cells that the platform bars (HB*xp67)
-# are freed for hold alone.
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set before [llength [$block getInsts]]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-set_dont_use $::env(DONT_USE)
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+set hold_buffers [repair_corners]
 global_connect
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_placement_violations.txt
@@ -91,21 +83,4 @@ estimate_parasitics -placement
 write_db $::env(RESULTS)/6_cts.odb
 
 # REPORTS
-utl::teeFileBegin $reports/cts_summary.txt
-puts "hold repair added $hold_buffers instances"
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-foreach corner {ss tt ff} {
-  puts "corner $corner setup"
-  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-  puts "corner $corner hold"
-  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-  report_clock_skew -setup -scenes $corner -digits 1
-}
-report_design_area
-utl::teeFileEnd
-report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
-foreach corner {ss tt ff} {
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/cts_hold_$corner.txt
-}
+report_corners cts [list "hold repair added $hold_buffers instances"]

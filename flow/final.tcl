@@ -34,20 +34,4 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-utl::teeFileBegin $reports/final_summary.txt
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-foreach corner {ss tt ff} {
-  puts "corner $corner setup"
-  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-  puts "corner $corner hold"
-  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-  report_clock_skew -setup -scenes $corner -digits 1
-}
-report_design_area
-utl::teeFileEnd
-report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_setup.txt
-foreach corner {ss tt ff} {
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/final_hold_$corner.txt
-}
+report_corners final {}

@@ -24,13 +24,7 @@ report_worst_slack -min -digits 1
 utl::teeFileEnd
 
 # REPAIR
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-set before [llength [$block getInsts]]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-set_dont_use $::env(DONT_USE)
-set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+set hold_buffers [repair_corners]
 global_connect
 
 # INCREMENTAL ROUTE OF THE REPAIRED NETS
@@ -44,21 +38,7 @@ write_db $::env(RESULTS)/7_grt.odb
 write_guides $::env(RESULTS)/7_grt.guide
 
 # REPORTS
-utl::teeFileBegin $reports/grt_summary.txt
-puts "hold repair added $hold_buffers instances"
-report_wns -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-foreach corner {ss tt ff} {
-  puts "corner $corner setup"
-  report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-  puts "corner $corner hold"
-  report_checks -path_delay min -scenes $corner -format slack_only -digits 1
-}
-report_design_area
+report_corners grt [list "hold repair added $hold_buffers instances"]
+utl::teeFileBegin $reports/grt_wire_length.txt
 report_wire_length -net * -global_route -summary
 utl::teeFileEnd
-report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/grt_setup.txt
-foreach corner {ss tt ff} {
-  report_checks -path_delay min -scenes $corner -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/grt_hold_$corner.txt
-}
