@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Timing is at SS
-with ideal clocks until the clock tree exists. Overflow is the global router's
+with ideal clocks until the clock tree exists, and at the worst corner after. Overflow is the global router's
 where a global route finished, else the placer's routability estimate.
 
 .. list-table::
@@ -58,3 +58,23 @@ where a global route finished, else the placer's routability estimate.
      - not run
      - 15,209
      - placed-3.rst
+   * - run 4
+     - 7e2f120
+     - clock tree, global route
+     - +5.8
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 16,367 (31,459 with the macros)
+     - clock-tree-4.rst
+   * - run 5
+     - 1b7ed87
+     - clock tree, global route
+     - +2.3
+     - 0
+     - +9.9
+     - 0
+     - not run
+     - 16,352 (31,444 with the macros)
+     - clock-tree-5.rst
