@@ -13,8 +13,14 @@ SRAM macros at the chosen six lag channels. The ASIC places four copies.
 ## Status
 
 The design is not signed off. The RTL, the testbench, the reference model,
-the constraints and the flow through detailed placement are in place, and the
-latest placed run meets setup at SS with ideal clocks (+48.2 ps, run 3).
+the constraints and the flow through clock trees, global route and detailed
+route are in place. Timing closes at every corner through global route, but
+the clock trees miss their insertion delay and skew targets, and the full
+sign-off has not yet given a verdict on a routed database.
+
+RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
+From here on an RTL change needs a reason from a report, a review or a failing
+test, recorded with the change.
 
 Closed:
 
@@ -23,27 +29,36 @@ Closed:
 * Bit-exact Python reference model and the generated cases in tests/cases/.
 * Full RTL at six lag channels (``LAG_CHANNELS`` = 6, the value nearest the
   cell estimate at the first synthesis, see runs/synthesis-size.rst).
-* Top-level testbench: 12 runs pass on the RTL in `signoff run --only
-  design,bench` (frame_cycles 512, latency_cycles 241).
-* Constraints of both modes, scan swap and stitching into eight chains, spare
-  clusters, and the project's floorplan and scan check.
-* `signoff run --early` on the placed database passes every check it makes.
-* `make ci` passes on a clean clone with an empty HOME in 26 minutes
-  (commit 64a9548): model self-test, lock, design, bench and mutants, the flow
-  through global placement with its checks, the early run and the floorplan
-  check.
-* Mutants: 29 of 30 caught over all modules and 19 of 20 in control logic
-  (bars 85% and 70%). The two survivors cannot reach the ports at the
-  specified clocks (runs/mutants.rst gives the reasons). Coverage of the RTL by
-  the bench is 100% of lines and branches (`signoff run --only coverage`,
-  commit ecf07dc).
+* Top-level testbench: 12 runs pass, and lock, design, bench, coverage and
+  mutants pass in `signoff run --only lock,design,bench,coverage,mutants`
+  (run4_function, at d3a2b5f with the RTL of 059b645): frame_cycles 512,
+  latency_cycles 241, coverage above 90% of lines and branches, 29 of 30 and
+  19 of 20 mutants caught. Coverage is in CI from now on.
+* On the netlist of run 4 after global route, `signoff run --only
+  size,structure,crossings,equiv` passes (presign_logic). Detailed routing
+  does not change the netlist, but the final database still has to be judged.
+* Flow stages with saved databases: synthesis, floorplan, grid, placement with
+  spares and scan stitching, clock trees with macro clock buffers, three-corner
+  repair, global route with repair, detailed route, fill and final database,
+  GDS stream and hand-off views.
+* Project checks, each shown failing on a bad input: the floorplan and scan
+  check (`scripts/check_floorplan.py`), the clock tree check
+  (`make clock-check`), the scan shift simulation (`make scan-shift`), and the
+  four-state reset check (`make four-state`).
+* `make signoff`: every stage to GDS, `signoff run` in both modes at every
+  corner, then the project's checks; it fails where one fails. It has not yet
+  been run through.
 
 Open:
 
+* Clock trees: insertion delay and skew miss 350 ps and 80 ps at ss (runs 4
+  and 5, runs/clock-tree-4.rst and clock-tree-5.rst). Run 4, which was routed,
+  also has clock pin slew over the sign-off limit.
+* The full sign-off of a routed database, and one `make signoff` from a clean
+  checkout.
 * Cells are about twice the 52,000 estimate, mostly in the transform and the
   spectrum product (runs/synthesis-size.rst).
-* Clock trees, routing, GDS, the full sign-off and `make signoff`, RTL
-  freeze, the B1 stepping and the hand-off views are not built yet.
+* The B1 stepping is not built.
 * Of the review findings, R4, R7, R11, D1 and parts of R5, R8 and D3 have not
   been shown failing without their fix (doc/design_review.rst).
 
@@ -51,17 +66,20 @@ Open:
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, `signoff run --only design,bench` at 059b645 |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, 059b645 |
-| setup at SS | slack at least 0 | +48.2 ps placed, ideal clocks | run 3 (059b645) |
-| hold at SS | slack at least 0 | +18.6 ps placed, ideal clocks | run 3 |
-| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54.0% with the growth allowance for tree and repair, 52.0% placed | run 3 |
-| global route | no overflow on M2 to M7 | 0 overflow, 15.4% usage | run 3 |
-| SLVT share | at most 32% of cells | 0% | run 3 |
-| spare cells | at least 2%, within 30 um | 2.74%, 21 um grid | run 3 |
-| scan | eight chains, no mixed clocks | 8 chains, 7 on clk_core, 1 on clk_fabric | run 3 |
-| insertion delay, skew | at most 350 ps, 80 ps | not built | |
-| static IR drop | at most 3% per rail | not run | |
+| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run4_function (d3a2b5f) |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run4_function |
+| setup at SS | slack at least 0 | +5.8 ps after global route (estimate) | run 4 (7e2f120) |
+| hold at SS, TT, FF | slack at least 0 | +9.9 ps after global route (estimate) | run 4 |
+| hold buffers | few | 6,740 at the tree, 357 at global route | run 4 |
+| insertion delay | at most 350 ps | 412.3 ps at ss (placement estimate) | run 5 (1b7ed87), `make clock-check` |
+| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt (placement estimate) | run 5 |
+| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate); run 4 141.4 ps | run 5, run 4 |
+| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 53.9% after the tree | run 4 |
+| global route | no overflow on M2 to M7 | 0 overflow, 16.7% usage | run 4 |
+| SLVT share | at most 32% of cells | 1.7% | run 4 after the tree |
+| spare cells | at least 2%, within 30 um | 2.51% of 105,810 instances, 18.0 um | run 4 after the tree |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains; `make scan-shift` passes | run 4 after the tree |
+| static IR drop | at most 3% per rail | not run on the routed design | |
 | DRC, LVS | clean | not run | |
 | cells (estimate) | about 52,000 | 100,990 at synthesis | first synthesis (66ebcaf) |
 
@@ -91,8 +109,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make synth floorplan pdn place` | the flow stages into `build/lopperblade/` |
+| `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make synth floorplan pdn place cts grt route final gds` | the flow stages into `build/lopperblade/` |
+| `make signoff` | every stage to GDS, `signoff run` in both modes, and the project's checks |
+| `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks |
+| `make views` | the hand-off views: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC |
 | `make congestion` | the global route estimate of the placed database |
 | `make picture` | the layout picture of the placed database |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
