@@ -13,8 +13,13 @@ set block [ord::get_db_block]
 # GLOBAL ROUTE
 # Signals stay on M2 to M7, so that M1 is left to the cells and a metal-only change never
 # touches it. Clocks start at M4. M8 and M9 carry the grid alone.
+# Run 4's router put 71% of the wire on M2 and M3 and left M5 to M7 nearly empty, and the
+# detailed route stalled at 11,500 violations, 6,200 of them shorts on M3. Larger
+# adjustments on M2 and M3 move a fifth of that wire to M4 and M5.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 utl::teeFileBegin $reports/grt_before_repair.txt

@@ -60,14 +60,14 @@ where a global route finished, else the placer's routability estimate.
      - placed-3.rst
    * - run 4
      - 7e2f120
-     - clock tree, global route
+     - clock tree, global route; detailed route stopped in iteration 3
      - +5.8
      - 0
      - +9.9
      - 0
-     - not run
+     - 11,488 router violations after iteration 2
      - 16,367 (31,459 with the macros)
-     - clock-tree-4.rst
+     - clock-tree-4.rst, route-4.rst
    * - run 5
      - 1b7ed87
      - clock tree, global route

@@ -15,8 +15,10 @@ SRAM macros at the chosen six lag channels. The ASIC places four copies.
 The design is not signed off. The RTL, the testbench, the reference model,
 the constraints and the flow through clock trees, global route and detailed
 route are in place. Timing closes at every corner through global route, but
-the clock trees miss their insertion delay and skew targets, and the full
-sign-off has not yet given a verdict on a routed database.
+the clock trees miss their insertion delay and skew targets, the first
+detailed route did not converge (11,488 violations after three of its
+iterations, runs/route-4.rst), and so no routed database, GDS or full
+sign-off verdict exists yet.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
@@ -52,10 +54,13 @@ Closed:
 Open:
 
 * Clock trees: insertion delay and skew miss 350 ps and 80 ps at ss (runs 4
-  and 5, runs/clock-tree-4.rst and clock-tree-5.rst). Run 4, which was routed,
-  also has clock pin slew over the sign-off limit.
-* The full sign-off of a routed database, and one `make signoff` from a clean
-  checkout.
+  and 5, runs/clock-tree-4.rst and clock-tree-5.rst), listed in
+  signoff/pending. Run 4 also has clock pin slew over the sign-off limit.
+* Detailed routing: run 4 stopped at 11,488 violations, mostly shorts on M3,
+  with M2 and M3 overloaded against M4 to M7. The global route now pushes
+  wire upward (judged at global route only).
+* The final database, GDS, the full sign-off of a routed database, and one
+  `make signoff` from a clean checkout.
 * Cells are about twice the 52,000 estimate, mostly in the transform and the
   spectrum product (runs/synthesis-size.rst).
 * The B1 stepping is not built.
@@ -80,6 +85,7 @@ Open:
 | spare cells | at least 2%, within 30 um | 2.51% of 105,810 instances, 18.0 um | run 4 after the tree |
 | scan | eight chains, no mixed clocks, shift passes | 8 chains; `make scan-shift` passes | run 4 after the tree |
 | static IR drop | at most 3% per rail | not run on the routed design | |
+| detailed route | no violation | 11,488 router violations after iteration 2, stopped | run 4 (runs/route-4.rst) |
 | DRC, LVS | clean | not run | |
 | cells (estimate) | about 52,000 | 100,990 at synthesis | first synthesis (66ebcaf) |
 
