@@ -293,4 +293,19 @@ R4 and R11 could not be taken out in a few lines. The line buffer depth sets
 the row addressing and load order across the resampler. The ingest buffer
 slots, the resampler's steps and the history's word pipeline all follow the
 one phase flop, so a frame cannot start on an odd cycle without reworking
-them. R9 and R10 need the clock tree, which is not built yet.
+them.
+
+R9 and R10 were run on the clock trees of runs 4 and 5, with placement
+estimates only, since no routed database exists yet:
+
+* R9: every macro clock pin is its own sink on a buffer of its own. In run 5
+  the macros lead the mean register arrival by 25 to 43 ps at ss, and hold
+  closed at ss, tt and ff with 7,288 delay cells at the tree stage and 392
+  more at global route (run 4: 6,740 and 357). The skew target is missed, by
+  the latest registers rather than by the macros (runs/clock-tree-5.rst).
+* R10: ``make clock-check`` measures skew over flop and macro clock pins
+  only. It was shown failing on a broken tree database, with a macro clock
+  moved to the clock root and with four delay cells before one flop
+  (tests/flow/test_clock_tree_check.sh). With the gates left out it still
+  reads 105.0 ps at ss on run 5, so the finding's fix is in place but the
+  target is not met.
