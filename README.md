@@ -8,7 +8,7 @@ frame back by bilinear resampling, and accumulates multi-tau intensity
 correlations for every pixel. It is one flat ASAP7 block at 1.024 GHz with 12
 SRAM macros at the chosen six lag channels. The ASIC places four copies.
 
-![placed layout, run 3](runs/placed.png)
+![run 4 after the clock trees and global route: cells by threshold voltage (green LVT, blue RVT, red SLVT), macros outlined](runs/grt-4.png)
 
 ## Status
 
@@ -79,10 +79,10 @@ Open:
 | insertion delay | at most 350 ps | 412.3 ps at ss (placement estimate) | run 5 (1b7ed87), `make clock-check` |
 | skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt (placement estimate) | run 5 |
 | clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate); run 4 141.4 ps | run 5, run 4 |
-| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 53.9% after the tree | run 4 |
+| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54.0% after global route | run 4, scripts/check_floorplan.py |
 | global route | no overflow on M2 to M7 | 0 overflow, 16.7% usage | run 4 |
-| SLVT share | at most 32% of cells | 1.7% | run 4 after the tree |
-| spare cells | at least 2%, within 30 um | 2.51% of 105,810 instances, 18.0 um | run 4 after the tree |
+| SLVT share | at most 32% of cells | 1.7% of 106,170 cells | run 4 after global route |
+| spare cells | at least 2%, within 30 um | 2.51% of 106,170 instances, 18.0 um (doc/spare_cells.csv) | run 4 after global route |
 | scan | eight chains, no mixed clocks, shift passes | 8 chains; `make scan-shift` passes | run 4 after the tree |
 | static IR drop | at most 3% per rail | not run on the routed design | |
 | detailed route | no violation | 11,488 router violations after iteration 2, stopped | run 4 (runs/route-4.rst) |
