@@ -78,3 +78,13 @@ where a global route finished, else the placer's routability estimate.
      - not run
      - 16,352 (31,444 with the macros)
      - clock-tree-5.rst
+   * - run 6
+     - 040021d
+     - global route of run 5's trees with the new layer adjustments
+     - +3.4
+     - 0
+     - +9.9
+     - 0
+     - not run
+     -
+     - route-4.rst

@@ -95,7 +95,20 @@ at the same total length:
      - 59
      - 822
 
-flow/global_route.tcl now uses these adjustments. This was judged at global
-route only. Whether the detailed route then converges, and in what time, is
-not known yet. If it does not, the next steps are a lower placement density
+flow/global_route.tcl now uses these adjustments. Run 6 is run 5's tree
+database through that global route stage with repair (``make grt
+BUILD=build/run6 THREADS=4``, commit 040021d): setup +3.4 ps at ss, hold
++9.9 ps, 374 hold buffers, no overflow, 840,524 um. Its demand falls on the
+lower layers and rises above them::
+
+    Layer         Resource        Demand        Usage (%)
+    M2              742359        302652           40.77%
+    M3              877505        359277           40.94%
+    M4             1324449        249822           18.86%
+    M5             1250358        114612            9.17%
+    M6             1226309         96008            7.83%
+    M7             1019335          1291            0.13%
+
+Whether the detailed route then converges, and in what time, is not known
+yet. If it does not, the next steps are a lower placement density
 and the marker file's locations of the M3 shorts.
