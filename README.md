@@ -76,9 +76,9 @@ Open:
 | setup at SS | slack at least 0 | +5.8 ps after global route (estimate) | run 4 (7e2f120) |
 | hold at SS, TT, FF | slack at least 0 | +9.9 ps after global route (estimate) | run 4 |
 | hold buffers | few | 6,740 at the tree, 357 at global route | run 4 |
-| insertion delay | at most 350 ps | 412.3 ps at ss (placement estimate) | run 5 (1b7ed87), `make clock-check` |
-| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt (placement estimate) | run 5 |
-| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate); run 4 141.4 ps | run 5, run 4 |
+| insertion delay | at most 350 ps | 412.3 ps at ss, 318.3 at tt, 271.8 at ff, both modes (placement estimate) | run 6 (run 5's tree), `make clock-check` |
+| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt, 76.0 at ff, both modes (placement estimate) | run 6 |
+| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate); run 4 141.4 ps | run 6, run 4 |
 | outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54.0% after global route | run 4, scripts/check_floorplan.py |
 | global route | no overflow on M2 to M7 | 0 overflow, 16.7% usage | run 4 |
 | SLVT share | at most 32% of cells | 1.7% of 106,170 cells | run 4 after global route |
