@@ -249,6 +249,25 @@ pass through ``sync_2ff`` in both directions, bounded by a set_max_delay of
 one core period with the hold check cut. The resets are asynchronous inputs,
 bounded the same way and released through ``reset_sync``.
 
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 is left to the
+cells, so that a metal-only change never touches it, and M8 and M9 carry the
+grid alone. The global route stage (``flow/global_route.tcl``) repairs setup
+and hold again on routed parasitics and routes the repaired nets
+incrementally. The detailed route stage (``flow/detail_route.tcl``) reads its
+guides and runs the router to completion. The final stage (``flow/final.tcl``)
+fills every free site with filler cells of all three Vt flavours, writes the
+database, DEF and netlist, and then reports timing on extracted parasitics.
+
+The first detailed route (run 4) did not converge. With one layer adjustment
+of 0.25, the global router put most of the wire on M2 and M3, which also
+carry the cells' pin access and the via stacks to the M9 straps. The global
+route now reserves more of M2 (0.5) and M3 (0.45) than of M4 to M7 (0.15),
+which moves about a fifth of that wire upward (runs/route-4.rst). The router
+needs about 44 GB at 8 threads, so no other large job can run beside it.
+
 Scan and spare cells
 --------------------
 
