@@ -39,10 +39,14 @@ Closed:
 * On the netlist of run 4 after global route, `signoff run --only
   size,structure,crossings,equiv` passes (presign_logic). Detailed routing
   does not change the netlist, but the final database still has to be judged.
-* Flow stages with saved databases: synthesis, floorplan, grid, placement with
-  spares and scan stitching, clock trees with macro clock buffers, three-corner
-  repair, global route with repair, detailed route, fill and final database,
-  GDS stream and hand-off views.
+* Flow stages with saved databases, run on the full design: synthesis,
+  floorplan, grid, placement with spares and scan stitching, clock trees with
+  macro clock buffers and three-corner repair, and global route with repair.
+  The detailed route, fill and final database, GDS stream and hand-off view
+  stages are written; the detailed route has been run without converging,
+  and the others only on test inputs (a placed DEF, a routed 30 x 20 um cut).
+* `make ci` passes on a clean clone with an empty HOME in 19 min 40 s
+  (commit b729ab0).
 * Project checks, each shown failing on a bad input: the floorplan and scan
   check (`scripts/check_floorplan.py`), the clock tree check
   (`make clock-check`), the scan shift simulation (`make scan-shift`), and the
