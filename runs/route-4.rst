@@ -112,3 +112,18 @@ lower layers and rises above them::
 Whether the detailed route then converges, and in what time, is not known
 yet. If it does not, the next steps are a lower placement density
 and the marker file's locations of the M3 shorts.
+
+Final stage trial
+-----------------
+
+To try the final stage before a routed database exists, we ran ``make final``
+on a copy of run 6's global route database in place of the routed one
+(build/dev_final, commit 040021d). It placed 892,804 filler cells of the three
+Vt flavours (fillers of one flavour alone had stopped with DPL-0050), wrote
+the database, DEF and a netlist without fillers or taps, and found nothing to
+extract, as expected without routed wires. ``make scan-shift`` on that
+netlist passes: 8 chains, 18,758 flops, 19,412 bits out, with 36 to 1,252
+buffers on each chain's path (144 s).
+
+Run 6's detailed route, started at the same point as run 4's, had 7,962
+violations at 30% of its first iteration, against 8,728 for run 4.
