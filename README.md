@@ -87,7 +87,7 @@ Open:
 | global route | no overflow on M2 to M7 | 0 overflow, 16.7% usage | run 4 |
 | SLVT share | at most 32% of cells | 1.7% of 106,170 cells | run 4 after global route |
 | spare cells | at least 2%, within 30 um | 2.51% of 106,170 instances, 18.0 um (doc/spare_cells.csv) | run 4 after global route |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains; `make scan-shift` passes | run 4 after the tree |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 4 after the tree; run 6 final-stage trial netlist (runs/route-4.rst) |
 | static IR drop | at most 3% per rail | not run on the routed design | |
 | detailed route | no violation | 11,488 router violations after iteration 2, stopped | run 4 (runs/route-4.rst) |
 | DRC, LVS | clean | not run | |
