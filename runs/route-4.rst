@@ -123,7 +123,10 @@ Vt flavours (fillers of one flavour alone had stopped with DPL-0050), wrote
 the database, DEF and a netlist without fillers or taps, and found nothing to
 extract, as expected without routed wires. ``make scan-shift`` on that
 netlist passes: 8 chains, 18,758 flops, 19,412 bits out, with 36 to 1,252
-buffers on each chain's path (144 s).
+buffers on each chain's path (144 s). flow/stream_gds.py streamed its DEF
+with unrouted signal nets allowed: top cell ``lopperblade``, 1,006,611 cell
+instances as in the DEF, 179,978 supply vias, the twelve fakerams as empty
+cells (about 4 minutes).
 
 Run 6's detailed route, started at the same point as run 4's, had 7,962
 violations at 30% of its first iteration, against 8,728 for run 4.
