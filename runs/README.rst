@@ -80,11 +80,11 @@ where a global route finished, else the placer's routability estimate.
      - clock-tree-5.rst
    * - run 6
      - 040021d
-     - global route of run 5's trees with the new layer adjustments
+     - global route of run 5's trees with the new layer adjustments; detailed route stopped at 60% of iteration 0
      - +3.4
      - 0
      - +9.9
      - 0
-     - not run
+     - 15,207 router violations at 60% of iteration 0
      -
      - route-4.rst

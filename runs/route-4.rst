@@ -128,5 +128,21 @@ with unrouted signal nets allowed: top cell ``lopperblade``, 1,006,611 cell
 instances as in the DEF, 179,978 supply vias, the twelve fakerams as empty
 cells (about 4 minutes).
 
-Run 6's detailed route, started at the same point as run 4's, had 7,962
-violations at 30% of its first iteration, against 8,728 for run 4.
+Run 6's detailed route had fewer violations than run 4's at each point of
+its first iteration that we saw, then was stopped for the end of the session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - first iteration
+     - run 4
+     - run 6
+   * - 30% to 50%
+     - 8,728
+     - 7,962
+   * - 60%
+     - 17,338
+     - 15,207
+
+That is 9 to 12% fewer, not enough to expect convergence from the layer
+adjustments alone.

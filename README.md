@@ -62,7 +62,8 @@ Open:
   signoff/pending. Run 4 also has clock pin slew over the sign-off limit.
 * Detailed routing: run 4 stopped at 11,488 violations, mostly shorts on M3,
   with M2 and M3 overloaded against M4 to M7. The global route now pushes
-  wire upward (judged at global route only).
+  wire upward; run 6's route then had 9 to 12% fewer violations in its first
+  iteration, which alone will not make it converge (runs/route-4.rst).
 * The final database, GDS, the full sign-off of a routed database, and one
   `make signoff` from a clean checkout.
 * Cells are about twice the 52,000 estimate, mostly in the transform and the
