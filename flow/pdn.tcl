@@ -22,7 +22,11 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 2.8 -pitch 7.2 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 
 # A wider cut pitch than pdngen's own keeps the V6 and V8 arrays within the spacing rules.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# Each stack is two cuts wide, not the strap's full width: a full-width stack at every rail
+# closed a 0.8 um column of M3, M5 and M7 under every strap (22% of the vertical tracks),
+# and the detailed router left thousands of M3 shorts there. Two cuts carry a rail's share
+# of the current with a drop far below a millivolt.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # MACRO GRID
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_128x64} \
