@@ -44,6 +44,9 @@ export TMPDIR := /tmp
 # and hold is repaired to this margin over the SDC's uncertainty, at every corner. A 40 ps
 # lead put the earliest macro 80 ps before the latest register, at the skew limit.
 export MACRO_CLOCK_LEAD ?= 30
+# Clock gate copies of at most this many registers each before the tree; 0 keeps the gates
+# as synthesized (runs/clock-tree-trials.rst).
+export CLOCK_GATE_COPY_SINKS ?= 0
 export HOLD_MARGIN ?= 10
 
 # The flow lets the resizer buffer scan_en and repair its paths; sign-off holds it per mode.
@@ -59,7 +62,7 @@ OPENROAD ?= openroad -no_init -exit
 OPENROAD_SCRIPT = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final power-sources spare-map signoff ci-flow ci picture congestion clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final route-picture power-sources spare-map signoff ci-flow ci picture congestion clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -126,7 +129,7 @@ $(RESULTS)/5_dpl.odb: $(STAMPS)/detail_place.sha256
 
 # CLOCK TREES
 $(STAMPS)/clock_tree.sha256: $(RESULTS)/5_dpl.odb FORCE
-	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/macro_clock.tcl flow/clock_tree.tcl $(SDC_FILES),$(THREADS) $(MACRO_CLOCK_LEAD) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/macro_clock.tcl flow/gate_clone.tcl flow/clock_balance.tcl flow/clock_tree.tcl $(SDC_FILES),$(THREADS) $(MACRO_CLOCK_LEAD) $(CLOCK_GATE_COPY_SINKS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
 
 $(RESULTS)/6_cts.odb: $(STAMPS)/clock_tree.sha256
 	$(call OPENROAD_SCRIPT,clock_tree)
@@ -275,10 +278,16 @@ signoff:
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/9_final.odb || { echo "FAIL check_floorplan"; failed=1; }; \
 	exit $$failed
 
-# PICTURE
+# PICTURES
 $(REPORTS)/5_dpl.png: $(RESULTS)/5_dpl.odb flow/picture.py
 	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF_FILE=$(RESULTS)/5_dpl.def PNG_FILE=$@ \
 	  klayout -zz -r flow/picture.py > $(LOGS)/picture.log 2>&1
+
+route-picture: $(REPORTS)/9_final.png
+
+$(REPORTS)/9_final.png: $(RESULTS)/9_final.def flow/picture.py
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF_FILE=$< PNG_FILE=$@ PICTURE=routing \
+	  klayout -zz -r flow/picture.py > $(LOGS)/route_picture.log 2>&1
 
 clean:
 	rm -rf $(RESULTS)

@@ -2,6 +2,8 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/macro_clock.tcl
+source [file dirname [info script]]/gate_clone.tcl
+source [file dirname [info script]]/clock_balance.tcl
 read_db $::env(RESULTS)/5_dpl.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Clock nets are routed on M5 and above, and the tree builder sizes the tree from these values.
@@ -21,13 +23,33 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate_master
   }
 }
+# GATE COPIES
+# With CLOCK_GATE_COPY_SINKS above 0, each gate is split into copies of at most that many
+# nearby registers (flow/gate_clone.tcl), and the builder then builds only the two clocks'
+# main trees, with the gates clustered 8 at a time within 40 um; each copy drives its
+# registers straight. At 0 the gates stay as synthesis gave them, each with its own tree.
+set copy_sinks $::env(CLOCK_GATE_COPY_SINKS)
+set tree_options {}
+if {$copy_sinks > 0} {
+  set gate_copies [clone_clock_gates $copy_sinks 40]
+  puts "clock gates: $gate_copies copies added"
+  lappend tree_options -macro_clustering_size 8 -macro_clustering_max_diameter 40
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set root_nets {}
 foreach port {clk_core clk_fabric} {
   set box [[$block findBTerm $port] getBBox]
   set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
   set y [expr {double([$box yMax]) / $dbu + 1.0}]
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $port -location [list $x $y] \
     -buffer_name ${port}_root -net_name ${port}_root
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    lappend root_nets [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$copy_sinks > 0} {
+  lappend tree_options -clk_nets [lmap net $root_nets {$net getName}]
 }
 detailed_placement
 
@@ -40,7 +62,7 @@ set detached [detach_macro_clocks]
 # root buffer by the mid-south pin; the top level runs from there to the middle of the sinks
 # (the trunk) and carries the double-spacing rule. Each clock gate gets a subtree of its own.
 # Clusters of up to 30 sinks within 40 um save a level against the defaults.
-clock_tree_synthesis \
+clock_tree_synthesis {*}$tree_options \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
@@ -59,6 +81,15 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# LEAF BALANCING
+# With gate copies, the early leaf nets of clk_core get a buffer each, in rounds, until its
+# registers' arrivals lie within 50 ps of the latest (flow/clock_balance.tcl).
+if {$copy_sinks > 0} {
+  set balance_buffers [balance_clock_leaves clk_core BUFx8_ASAP7_75t_SL 50e-12 25e-12 4]
+  puts "clock balance: $balance_buffers buffers added"
+  estimate_parasitics -placement
+}
 
 # MACRO CLOCK PINS ON THEIR OWN BUFFERS
 attach_macro_clocks $detached clk_core BUFx4_ASAP7_75t_SL $::env(MACRO_CLOCK_LEAD) 100 $reports/macro_clocks.txt

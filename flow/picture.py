@@ -15,14 +15,26 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
 
-# Cells are drawn by their threshold implant, macros by their M4 obstruction.
-colors = {
-    "LVTN.OBS": 0x2e8b57,
-    "RVTN.OBS": 0x4169e1,
-    "SLVTN.OBS": 0xdc143c,
-    "M4.OBS": 0x808080,
-    "PLACEMENT_BLK": 0xffa500,
-}
+# Placement pictures draw cells by their threshold implant; routed pictures draw the signal
+# wires by layer. Macros are drawn by their M4 obstruction in both.
+if os.environ.get("PICTURE", "cells") == "routing":
+    colors = {
+        "M2": 0x4169e1,
+        "M3": 0x2e8b57,
+        "M4": 0xdc143c,
+        "M5": 0xff8c00,
+        "M6": 0x8a2be2,
+        "M7": 0x000000,
+        "M4.OBS": 0x808080,
+    }
+else:
+    colors = {
+        "LVTN.OBS": 0x2e8b57,
+        "RVTN.OBS": 0x4169e1,
+        "SLVTN.OBS": 0xdc143c,
+        "M4.OBS": 0x808080,
+        "PLACEMENT_BLK": 0xffa500,
+    }
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -32,7 +44,7 @@ while not layer.at_end():
     if color is not None:
         properties.fill_color = color
         properties.frame_color = color
-        properties.dither_pattern = 0 if name.endswith("VTN.OBS") else 1
+        properties.dither_pattern = 0 if name.endswith("VTN.OBS") or name[1:].isdigit() else 1
     view.set_layer_properties(layer, properties)
     layer.next()
 
