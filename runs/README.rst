@@ -88,3 +88,23 @@ where a global route finished, else the placer's routability estimate.
      - 15,207 router violations at 60% of iteration 0
      -
      - route-4.rst
+   * - clock tree trials A to H2
+     - 1fc561a to 81dd0c7
+     - clock tree on run 6's placement
+     - +3.9 to +39.0 (tree stage)
+     -
+     - +9.3 to +15.7
+     -
+     - not run
+     -
+     - clock-tree-trials.rst
+   * - run 8
+     - 1fc561a
+     - make signoff from a clean clone: every stage, GDS, signoff run, project checks
+     - 0 or better at every corner (sign-off)
+     - 0
+     - -6.6 at ff, -0.2 at ss (sign-off, 5 endpoints)
+     - 0
+     - router: 0; deck: M5.W.3 (12), M7.W.2 (150)
+     - 31,458 with the macros
+     - route-8.rst

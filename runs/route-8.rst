@@ -1,0 +1,109 @@
+Run 8: first routed database, GDS and full sign-off
+===================================================
+
+Run: ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of
+commit 1fc561a, with an empty build folder and HOME set to an empty folder.
+It rebuilt every stage from synthesis (synthesis 06:42, detailed route done
+11:06, GDS 11:11), then ran ``signoff run`` in both modes and the project's
+checks. Its only change against run 6's scripts is the grid's via stacks, two
+cuts wide in place of the strap's 0.8 um (flow/pdn.tcl).
+
+.. image:: route-8.png
+
+Routed wires of run 8 by layer: M2 blue (with the M1/M2 rails), M3 green, M4
+red, M5 orange, M6 violet, M7 black; macros outlined (``make route-picture``).
+
+Clock tree and global route
+---------------------------
+
+* Tree stage: setup +39.3 ps at ss, 7,010 hold cells.
+* Global route: setup +5.4 ps at ss, worst hold +10.0 ps, 465 more hold cells,
+  no overflow, 823,435 um, usage 15.8% (M2 40.4%, M3 36.1%, M4 17.7%, M5 6.5%,
+  M6 7.8%). The narrower stacks gave M3 20% and M5 17% more capacity than in
+  run 6 (1,050,740 and 1,464,249 against 877,505 and 1,250,358).
+
+Detailed route
+--------------
+
+Converged to no violation in 3 h 30 min at 8 threads, peak 42.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - time (min)
+     - violations after it
+     - run 4
+   * - 0
+     - 60
+     - 27,128
+     - 45,960
+   * - 1
+     - 75
+     - 3,154
+     - 12,347
+   * - 2
+     - 39
+     - 1,753
+     - 11,488
+   * - 3
+     - 19
+     - 43
+     - stopped
+   * - 4 to 7
+     - 16 together
+     - 6, 3, 3, 0
+     -
+
+After iteration 0 the shorts on M3 were 615 (run 4 after iteration 2:
+6,236). Routed wire 633,773 um (M2 160,141, M3 227,240, M4 140,375, M5
+51,304, M6 54,447, M7 264) and 1,020,015 vias. The final stage placed
+893,722 fillers.
+
+Sign-off
+--------
+
+``signoff run`` (build/signoff/full of the clean clone, figures in
+runs/signoff.csv). The tool's own lines for the checks that failed::
+
+    FAIL  electrical   11 of 13 items passed, 1716 s
+            fail slew/func/FF: 9 pins over; worst place7400/A 0.3266 ns (at most 0.32), _114704_/A1 0.3261 ns (at most 0.32)
+            fail slew/shift/FF: 9 pins over; worst place7400/A 0.3266 ns (at most 0.32), _114704_/A1 0.3261 ns (at most 0.32)
+    FAIL  slack        38 of 42 items passed, 1731 s
+            fail hold/func/SS: -0.000197 ns (at least 0), scan_in[0] to u_ingest.read_a[4]$_DFF_P_/SI; 1 of 38762 endpoints miss, by 0.000197 ns in all
+            fail hold/func/FF: -0.006631 ns (at least 0), g_lag[4].u_lag.macro_addr[7]$_DFF_P_/QN to g_lag[4].u_lag.u_acc.u_macro/addr_in[7]; 4 of 38762 endpoints miss, by 0.009432 ns in all
+            fail hold/shift/SS: (as func)
+            fail hold/shift/FF: (as func)
+    FAIL  drc          3 of 5 items passed, 2182 s
+            fail rule/M5.W.3: 12 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (10.22, 39.05) ... ; stock blocks have none
+            fail rule/M7.W.2: 150 of 'Max. horizontal width of M7 : 640nm' at (139.96, 136.10) ... ; stock blocks have none
+    FAIL  ir           0 of 2 items passed, 2522 s
+            fail drop/VDD: 8.4476 % (at most 3), 59.1 mV at u_ingest.u_buffer_a.u_macro (6.34, 22.56)
+            fail drop/VSS: 10.289 % (at most 3), 72 mV at u_ingest.u_buffer_b.u_macro (22.702, 22.176)
+
+Passed: size, structure, bench, design, equiv, coverage, crossings,
+mutants, gatesim (24 of 24), lvs, placement, power, grid, parasitics,
+corners, exceptions, constrained, clocks, sdc, macros, rtl. Antenna is N/A
+(the kit has no antenna rules) and lock is N/A in the clone, which has no
+lock folder beside it. Setup passes in both modes at every corner.
+
+Causes, as far as read:
+
+* Hold: the flow repaired hold to 10 ps at global route with estimated
+  parasitics. Its own extraction in the final stage then reported hold misses
+  of up to 60.9 ps at ss, and a separate timing session at ff found 725
+  failing endpoints (worst -44.2 ps), where sign-off finds five. Sign-off sets
+  each cut layer's resistance before it extracts; the flow's extraction did
+  not, and the kit's technology LEF gives the cuts none. That is the one
+  difference found so far; whether it explains the whole gap is not yet
+  checked. flow/extract.tcl now takes the cut resistances from the platform's
+  setRC.tcl for every extraction, and flow/eco_hold.tcl repairs hold on the
+  routed database. Its first run, with the old extraction, added 909 cells
+  and was then ended by the kernel's out-of-memory killer in its detailed
+  route, which ran beside the sign-off run.
+* DRC: both rules fire on the macro grid's via stacks (M7 pads as wide as the
+  M9 straps; M5 patches at one strap by a macro edge). The core stacks were
+  narrowed in 1fc561a; the macro grid's were not.
+* IR drop: worst at the two ingest buffers in the bottom-left corner; not yet
+  analysed.
+* Slew at ff: nine pins of one placement buffer's net, 6.6 ps over.

@@ -8,17 +8,27 @@ frame back by bilinear resampling, and accumulates multi-tau intensity
 correlations for every pixel. It is one flat ASAP7 block at 1.024 GHz with 12
 SRAM macros at the chosen six lag channels. The ASIC places four copies.
 
-![run 4 after the clock trees and global route: cells by threshold voltage (green LVT, blue RVT, red SLVT), macros outlined](runs/grt-4.png)
+![run 8, routed: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-8.png)
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the reference model,
-the constraints and the flow through clock trees, global route and detailed
-route are in place. Timing closes at every corner through global route, but
-the clock trees miss their insertion delay and skew targets, the first
-detailed route did not converge (11,488 violations after three of its
-iterations, runs/route-4.rst), and so no routed database, GDS or full
-sign-off verdict exists yet.
+The design is not signed off. Run 8 (a clean checkout of commit 1fc561a
+through `make signoff`) is the first full pass: it routed to no violation,
+wrote the final database and GDS, and was judged by `signoff run` in both
+modes at every corner (runs/route-8.rst). Function, logic, equivalence,
+crossings, gate-level simulation, LVS, placement, power, grid, setup and the
+constraint checks pass. It fails on hold (5 endpoints, by up to 6.6 ps),
+slew at ff (9 pins, 6.6 ps over), two DRC rules on the macro grid's via
+stacks, and static IR drop (8.4% and 10.3% against 3%), each listed in
+signoff/pending with its figure and cause. The clock trees miss their
+insertion and skew targets at ss.
+
+The repository at its head has moved on from run 8 in the flow only: the
+hold ECO stage on the routed database (flow/eco_hold.tcl, between detailed
+route and final), via resistance in the flow's extraction (flow/extract.tcl),
+and the optional gate-copy tree (`CLOCK_GATE_COPY_SINKS`, off by default).
+The ECO stage has not yet run to the end, so `make signoff` at the head has
+not been run.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
@@ -31,67 +41,63 @@ Closed:
 * Bit-exact Python reference model and the generated cases in tests/cases/.
 * Full RTL at six lag channels (``LAG_CHANNELS`` = 6, the value nearest the
   cell estimate at the first synthesis, see runs/synthesis-size.rst).
-* Top-level testbench: 12 runs pass, and lock, design, bench, coverage and
-  mutants pass in `signoff run --only lock,design,bench,coverage,mutants`
-  (run4_function, at d3a2b5f with the RTL of 059b645): frame_cycles 512,
-  latency_cycles 241, coverage above 90% of lines and branches, 29 of 30 and
-  19 of 20 mutants caught. Coverage is in CI from now on.
-* On the netlist of run 4 after global route, `signoff run --only
-  size,structure,crossings,equiv` passes (presign_logic). Detailed routing
-  does not change the netlist, but the final database still has to be judged.
-* Flow stages with saved databases, run on the full design: synthesis,
-  floorplan, grid, placement with spares and scan stitching, clock trees with
-  macro clock buffers and three-corner repair, and global route with repair.
-  The detailed route, fill and final database, GDS stream and hand-off view
-  stages are written; the detailed route has been run without converging,
-  and the others only on test inputs (a placed DEF, a routed 30 x 20 um cut).
-* `make ci` passes on a clean clone with an empty HOME in 19 min 40 s
-  (commit b729ab0).
+* Top-level testbench, coverage and mutants: in run 8's sign-off, bench (16
+  of 16), coverage (at least 90% of lines and branches) and mutants pass.
+  Coverage is in CI.
+* On run 8's final netlist and layout, sign-off's size, structure, design,
+  equiv, crossings, gatesim (24 of 24), lvs, placement, power, grid,
+  parasitics, corners, exceptions, constrained, clocks, sdc, macros and rtl
+  checks pass, and setup passes in both modes at every corner.
+* Detailed route: run 8 converged to no violation in 3 h 30 min (27,128,
+  3,154, 1,753, 43, 6, 3, 3, 0 after iterations 0 to 7).
+* `make signoff` from a clean checkout (run 8, commit 1fc561a) reached GDS
+  and gave a sign-off verdict in both modes.
+* `make ci` passes on a clean clone with an empty HOME (commit 1fc561a, about
+  22 min beside other runs).
 * Project checks, each shown failing on a bad input: the floorplan and scan
   check (`scripts/check_floorplan.py`), the clock tree check
   (`make clock-check`), the scan shift simulation (`make scan-shift`), and the
   four-state reset check (`make four-state`).
-* `make signoff`: every stage to GDS, `signoff run` in both modes at every
-  corner, then the project's checks; it fails where one fails. It has not yet
-  been run through.
 
 Open:
 
-* Clock trees: insertion delay and skew miss 350 ps and 80 ps at ss (runs 4
-  and 5, runs/clock-tree-4.rst and clock-tree-5.rst), listed in
-  signoff/pending. Run 4 also has clock pin slew over the sign-off limit.
-* Detailed routing: run 4 stopped at 11,488 violations, mostly shorts on M3,
-  with M2 and M3 overloaded against M4 to M7. The global route now pushes
-  wire upward; run 6's route then had 9 to 12% fewer violations in its first
-  iteration, which alone will not make it converge (runs/route-4.rst).
-* The final database, GDS, the full sign-off of a routed database, and one
-  `make signoff` from a clean checkout.
+* Sign-off misses of run 8 (signoff/pending): hold, ff slew, DRC rules
+  M5.W.3 and M7.W.2 on the macro grid's stacks, and IR drop.
+* Clock trees: insertion delay and skew miss 350 ps and 80 ps at ss (runs 5
+  and 6, placement estimate). Gate copies with leaf balancing met both at tt
+  and ff and missed by 0.5 ps of insertion at ss on run 6's placement
+  (runs/clock-tree-trials.rst); they have not yet been routed.
+* The project checks of `make signoff` on run 8's final database (clock
+  check with extraction, scan shift, four-state, floorplan check): see the
+  runs table for what finished.
 * Cells are about twice the 52,000 estimate, mostly in the transform and the
   spectrum product (runs/synthesis-size.rst).
 * The B1 stepping is not built.
-* Of the review findings, R4, R7, R11, D1 and parts of R5, R8 and D3 have not
-  been shown failing without their fix (doc/design_review.rst).
+* Of the review findings, R4, R11 and parts of R5, R8 and D3 have not been
+  shown failing without their fix (doc/design_review.rst). R7 and D1 are left
+  to the gate-level runs, which pass on run 8 with the fixes in.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run4_function (d3a2b5f) |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run4_function |
-| setup at SS | slack at least 0 | +5.8 ps after global route (estimate) | run 4 (7e2f120) |
-| hold at SS, TT, FF | slack at least 0 | +9.9 ps after global route (estimate) | run 4 |
-| hold buffers | few | 6,740 at the tree, 357 at global route | run 4 |
-| insertion delay | at most 350 ps | 412.3 ps at ss, 318.3 at tt, 271.8 at ff, both modes (placement estimate) | run 6 (run 5's tree), `make clock-check` |
-| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt, 76.0 at ff, both modes (placement estimate) | run 6 |
-| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate); run 4 141.4 ps | run 6, run 4 |
-| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54.0% after global route | run 4, scripts/check_floorplan.py |
-| global route | no overflow on M2 to M7 | 0 overflow, 16.7% usage | run 4 |
+| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 8 sign-off |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 8 sign-off |
+| setup at SS | slack at least 0 | passes in both modes at every corner (sign-off) | run 8 (1fc561a) |
+| hold at SS, TT, FF | slack at least 0 | -0.2 ps at ss (1 endpoint), -6.6 ps at ff (4 endpoints), both modes | run 8 sign-off |
+| hold buffers | few | 7,010 at the tree, 465 at global route | run 8 |
+| insertion delay | at most 350 ps | 412.3 ps at ss, 318.3 at tt, 271.8 at ff (placement estimate) | run 6 (run 8's tree scripts), `make clock-check` |
+| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt, 76.0 at ff (placement estimate) | run 6 |
+| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate) | run 6 |
+| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54% | run 8 (final stage) |
+| global route | no overflow on M2 to M7 | 0 overflow, 15.8% usage | run 8 |
+| detailed route | no violation | 0 after 8 iterations | run 8 |
+| static IR drop | at most 3% per rail | 8.45% VDD, 10.29% VSS | run 8 sign-off |
+| DRC | no class beyond a stock block's | M5.W.3 (12) and M7.W.2 (150) | run 8 sign-off |
+| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 8 sign-off |
 | SLVT share | at most 32% of cells | 1.7% of 106,170 cells | run 4 after global route |
 | spare cells | at least 2%, within 30 um | 2.51% of 106,170 instances, 18.0 um (doc/spare_cells.csv) | run 4 after global route |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 4 after the tree; run 6 final-stage trial netlist (runs/route-4.rst) |
-| static IR drop | at most 3% per rail | not run on the routed design | |
-| detailed route | no violation | 11,488 router violations after iteration 2, stopped | run 4 (runs/route-4.rst) |
-| DRC, LVS | clean | not run | |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 6 final-stage trial netlist (runs/route-4.rst) |
 | cells (estimate) | about 52,000 | 100,990 at synthesis | first synthesis (66ebcaf) |
 
 ## Layout of the repository
