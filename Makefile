@@ -62,7 +62,7 @@ OPENROAD ?= openroad -no_init -exit
 OPENROAD_SCRIPT = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route final route-picture power-sources spare-map signoff ci-flow ci picture congestion clean FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final route-picture power-sources spare-map signoff ci-flow ci picture congestion clean FORCE
 
 synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -71,6 +71,7 @@ place: $(RESULTS)/5_dpl.odb
 cts: $(RESULTS)/6_cts.odb
 grt: $(RESULTS)/7_grt.odb
 route: $(RESULTS)/8_route.odb
+eco: $(RESULTS)/8_eco.odb
 final: $(RESULTS)/9_final.odb
 ci-flow: $(RESULTS)/4_gpl.odb
 picture: $(REPORTS)/5_dpl.png
@@ -148,8 +149,15 @@ $(STAMPS)/detail_route.sha256: $(RESULTS)/7_grt.odb FORCE
 $(RESULTS)/8_route.odb: $(STAMPS)/detail_route.sha256
 	$(call OPENROAD_SCRIPT,detail_route)
 
+# HOLD REPAIR ON THE ROUTED DATABASE
+$(STAMPS)/eco_hold.sha256: $(RESULTS)/8_route.odb FORCE
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/eco_hold.tcl $(SDC_FILES),$(THREADS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+
+$(RESULTS)/8_eco.odb: $(STAMPS)/eco_hold.sha256
+	$(call OPENROAD_SCRIPT,eco_hold)
+
 # FILL, FINAL DATABASE, DEF AND NETLIST
-$(STAMPS)/final.sha256: $(RESULTS)/8_route.odb FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/8_eco.odb FORCE
 	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
 
 $(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256

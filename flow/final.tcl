@@ -1,7 +1,8 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/checks.tcl
-read_db $::env(RESULTS)/8_route.odb
+source [file dirname [info script]]/extract.tcl
+read_db $::env(RESULTS)/8_eco.odb
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
@@ -27,10 +28,7 @@ write_verilog -remove_cells [lsort -unique $physical] $::env(RESULTS)/9_final.v
 
 # TIMING WITH EXTRACTED PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed $::env(PLATFORM_DIR)
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

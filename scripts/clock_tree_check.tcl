@@ -97,8 +97,8 @@ if {$routed} {
     fail "setup $run: no extraction rules at $rules"
     finish
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
+  source [file join [file dirname [info script]] .. flow extract.tcl]
+  extract_routed $platform
   # STA takes the extracted values through SPEF. Some extractor versions also leave a
   # capacitance summary in the working folder, which goes too.
   close [file tempfile spef /tmp/clock_tree_check.spef]

@@ -1,0 +1,36 @@
+# Parasitic extraction of a routed database, shared by the final stage, the hold ECO and
+# the clock tree check.
+#
+# The extractor takes each cut layer's resistance from the technology, and the kit's
+# technology LEF gives the cuts none, so that vias counted as shorts. The platform's
+# setRC.tcl states them for the estimates (set_layer_rc -via, in kilohms a cut); they are
+# copied onto the cut layers here, in ohms. M8 and M9 get the extraction rules' sheet
+# resistance, which the platform leaves out.
+
+proc extract_routed {platform_dir} {
+  set tech [ord::get_db_tech]
+  set setrc [open $platform_dir/setRC.tcl]
+  set cuts 0
+  foreach line [split [read $setrc] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilohms]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        utl::error FLW 71 "setRC.tcl names cut layer $name, which the technology lacks"
+      }
+      $layer setResistance [expr {$kilohms * 1000.0}]
+      incr cuts
+    }
+  }
+  close $setrc
+  if {$cuts == 0} {
+    utl::error FLW 72 "setRC.tcl gives no cut resistance"
+  }
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  if {![info exists ::extract_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extract_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  return $cuts
+}
