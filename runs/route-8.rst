@@ -87,6 +87,17 @@ corners, exceptions, constrained, clocks, sdc, macros, rtl. Antenna is N/A
 (the kit has no antenna rules) and lock is N/A in the clone, which has no
 lock folder beside it. Setup passes in both modes at every corner.
 
+Worst path of each group in mode func, from sign-off's timing reports
+(slack in ns)::
+
+    SS setup  clk_core    u_packet.u_fifo.level[1] -> u_packet.u_former.outstanding[5]            +0.0418
+    SS setup  clk_fabric  res_ready (port) -> u_packet.u_fifo.release_gray[5]                      +0.1390
+    SS setup  max delay   scan_en (port) -> u_registration.u_queue.g_entry[6].stored[67]/SE       +0.1518
+    SS hold   clk_core    scan_in[0] (port) -> u_ingest.read_a[4]/SI                              -0.0002
+    SS hold   clk_fabric  scan_in[7] (port) -> u_reset.fabric_retime_fabric[0]/SI                 +0.0130
+    FF hold   clk_core    g_lag[4].u_lag.macro_addr[7] -> g_lag[4].u_lag.u_acc.u_macro addr_in[7] -0.0066
+    FF hold   clk_fabric  scan_in[7] (port) -> u_reset.fabric_retime_fabric[0]/SI                 +0.0029
+
 Causes, as far as read:
 
 * Hold: the flow repaired hold to 10 ps at global route with estimated
