@@ -63,8 +63,16 @@ After iteration 0 the shorts on M3 were 615 (run 4 after iteration 2:
 Sign-off
 --------
 
-``signoff run`` (build/signoff/full of the clean clone, figures in
-runs/signoff.csv). The tool's own lines for the checks that failed::
+``signoff run`` (build/signoff/full of the clean clone; its figures, written by
+``--record``, are runs/signoff.csv). Its verdict, given before the pending rows
+for these misses were written::
+
+    SIGNOFF FAIL lopperblade (not signed off): 23 passed; failed: ir, drc, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Recorded figures: setup slack +0.0418 ns, hold slack -0.0066 ns, power
+94.3 mW, cell area 16,153 um2, 98,427 cells at synthesis, 633,774 um of wire.
+
+The tool's own lines for the checks that failed::
 
     FAIL  electrical   11 of 13 items passed, 1716 s
             fail slew/func/FF: 9 pins over; worst place7400/A 0.3266 ns (at most 0.32), _114704_/A1 0.3261 ns (at most 0.32)
