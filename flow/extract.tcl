@@ -1,5 +1,5 @@
 # Parasitic extraction of a routed database, shared by the final stage, the hold ECO and
-# the clock tree check.
+# the clock tree check, and its reading into timing.
 #
 # The extractor takes each cut layer's resistance from the technology, and the kit's
 # technology LEF gives the cuts none, so that vias counted as shorts. The platform's
@@ -32,5 +32,21 @@ proc extract_routed {platform_dir} {
     set ::extract_corner_defined 1
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # STA takes the extracted values only through SPEF, one reading for each loaded corner:
+  # without it, timing ran on wires without parasitics. Some extractor versions also leave
+  # a capacitance summary in the working folder, which goes too.
+  close [file tempfile spef /tmp/extract_routed.spef]
+  try {
+    write_spef $spef
+    if {[info exists ::multi_corner]} {
+      foreach corner {ss tt ff} {
+        read_spef -corner $corner $spef
+      }
+    } else {
+      read_spef $spef
+    }
+  } finally {
+    file delete $spef [[ord::get_db_block] getName].totCap
+  }
   return $cuts
 }

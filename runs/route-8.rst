@@ -109,17 +109,19 @@ Worst path of each group in mode func, from sign-off's timing reports
 Causes, as far as read:
 
 * Hold: the flow repaired hold to 10 ps at global route with estimated
-  parasitics. Its own extraction in the final stage then reported hold misses
-  of up to 60.9 ps at ss, and a separate timing session at ff found 725
-  failing endpoints (worst -44.2 ps), where sign-off finds five. Sign-off sets
-  each cut layer's resistance before it extracts; the flow's extraction did
-  not, and the kit's technology LEF gives the cuts none. That is the one
-  difference found so far; whether it explains the whole gap is not yet
-  checked. flow/extract.tcl now takes the cut resistances from the platform's
-  setRC.tcl for every extraction, and flow/eco_hold.tcl repairs hold on the
-  routed database. Its first run, with the old extraction, added 909 cells
-  and was then ended by the kernel's out-of-memory killer in its detailed
-  route, which ran beside the sign-off run.
+  parasitics. Its final stage then reported hold misses of up to 60.9 ps at
+  ss, and a separate timing session at ff found 725 failing endpoints (worst
+  -44.2 ps), where sign-off finds five. The cause was in the flow's own
+  timing: after extract_parasitics it timed without reading the result back
+  as SPEF, so its report ran on wires without parasitics (setup +110 ps
+  against sign-off's +41.8). flow/extract.tcl now writes the extracted
+  parasitics as SPEF and reads them back for each corner, and sets the cut
+  layers' resistance from the platform's setRC.tcl, as the kit's technology
+  LEF gives none. With it, the hold ECO stage (flow/eco_hold.tcl) sees run
+  8's routed database as sign-off does: setup +41.8 ps, hold +0.1 ps at ss,
+  +0.3 at tt and -6.6 at ff. A first ECO run before this fix added 909 cells
+  against the wrong view and was stopped; the ECO with the fix had not
+  finished when this record was written.
 * DRC: both rules fire on the macro grid's via stacks (M7 pads as wide as the
   M9 straps; M5 patches at one strap by a macro edge). The core stacks were
   narrowed in 1fc561a; the macro grid's were not.

@@ -99,15 +99,6 @@ if {$routed} {
   }
   source [file join [file dirname [info script]] .. flow extract.tcl]
   extract_routed $platform
-  # STA takes the extracted values through SPEF. Some extractor versions also leave a
-  # capacitance summary in the working folder, which goes too.
-  close [file tempfile spef /tmp/clock_tree_check.spef]
-  try {
-    write_spef $spef
-    read_spef $spef
-  } finally {
-    file delete $spef [$block getName].totCap
-  }
   puts "parasitics: extracted from routed wires with $rules"
 } else {
   source $platform/setRC.tcl
