@@ -25,7 +25,8 @@ insertion and skew targets at ss.
 
 The repository at its head has moved on from run 8 in the flow only: the
 hold ECO stage on the routed database (flow/eco_hold.tcl, between detailed
-route and final), via resistance in the flow's extraction (flow/extract.tcl),
+route and final), the flow's extraction read back into timing for each corner
+(flow/extract.tcl; before it, the final stage's report ran without parasitics),
 and the optional gate-copy tree (`CLOCK_GATE_COPY_SINKS`, off by default).
 The ECO stage has not yet run to the end, so `make signoff` at the head has
 not been run.
