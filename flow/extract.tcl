@@ -1,11 +1,12 @@
 # Parasitic extraction of a routed database, shared by the final stage, the hold ECO and
 # the clock tree check, and its reading into timing.
 #
-# The extractor takes each cut layer's resistance from the technology, and the kit's
-# technology LEF gives the cuts none, so that vias counted as shorts. The platform's
-# setRC.tcl states them for the estimates (set_layer_rc -via, in kilohms a cut); they are
-# copied onto the cut layers here, in ohms. M8 and M9 get the extraction rules' sheet
-# resistance, which the platform leaves out.
+# The kit's technology LEF gives the cut layers no resistance. The platform's setRC.tcl
+# states them for the estimates (set_layer_rc -via, in kilohms a cut); they are copied onto
+# the cut layers here, in ohms. On run 8's final database the clock tree check read the
+# same arrivals with and without them, so the extractor may take vias from its rules file
+# instead; they are set so that nothing depends on that. M8 and M9 get the extraction
+# rules' sheet resistance, which the platform leaves out.
 
 proc extract_routed {platform_dir} {
   set tech [ord::get_db_tech]

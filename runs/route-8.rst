@@ -106,6 +106,26 @@ Worst path of each group in mode func, from sign-off's timing reports
     FF hold   clk_core    g_lag[4].u_lag.macro_addr[7] -> g_lag[4].u_lag.u_acc.u_macro addr_in[7] -0.0066
     FF hold   clk_fabric  scan_in[7] (port) -> u_reset.fabric_retime_fabric[0]/SI                 +0.0029
 
+Project checks of make signoff
+------------------------------
+
+On the final database and netlist, after ``signoff run``:
+
+* ``make clock-check`` (extracted parasitics, no derates) fails in both
+  modes: clk_core insertion 393.8 / 304.1 / 256.7 ps and skew 113.0 / 89.9 /
+  78.5 ps at ss / tt / ff, worst clock pin slew 56.5 ps at tt; clk_fabric
+  passes.
+* ``make scan-shift``: SCAN SHIFT PASS, 8 chains of 18,758 flops, 19,412 bits
+  out (111 s).
+* ``make four-state``: PASS, res_valid, res_last and scan_out known after
+  reset.
+* scripts/check_floorplan.py: 9 passed, 0 failed (utilization 54.0%, aspect
+  1.600:1, 8 chains, spares 2.50% of 106,312 instances within 17.4 um, SLVT
+  1.5%).
+
+make ended with exit status 2, from the sign-off verdict and the clock tree
+check.
+
 Causes, as far as read:
 
 * Hold: the flow repaired hold to 10 ps at global route with estimated

@@ -52,7 +52,11 @@ Closed:
 * Detailed route: run 8 converged to no violation in 3 h 30 min (27,128,
   3,154, 1,753, 43, 6, 3, 3, 0 after iterations 0 to 7).
 * `make signoff` from a clean checkout (run 8, commit 1fc561a) reached GDS
-  and gave a sign-off verdict in both modes.
+  and gave a sign-off verdict in both modes (SIGNOFF FAIL, misses listed in
+  signoff/pending), then ran the project's checks on the final database:
+  scan shift through all 8 chains, four-state and the floorplan, scan, spare
+  and SLVT check pass; the clock tree check fails on insertion and skew. It
+  ended with exit status 2, as it must while a check fails.
 * `make ci` passes on a clean clone with an empty HOME (commit 1fc561a, about
   22 min beside other runs).
 * Project checks, each shown failing on a bad input: the floorplan and scan
@@ -64,13 +68,10 @@ Open:
 
 * Sign-off misses of run 8 (signoff/pending): hold, ff slew, DRC rules
   M5.W.3 and M7.W.2 on the macro grid's stacks, and IR drop.
-* Clock trees: insertion delay and skew miss 350 ps and 80 ps at ss (runs 5
-  and 6, placement estimate). Gate copies with leaf balancing met both at tt
+* Clock trees: on run 8's final database insertion delay misses 350 ps at ss
+  (393.8 ps) and skew misses 80 ps at ss and tt (113.0, 89.9 ps). Gate copies with leaf balancing met both at tt
   and ff and missed by 0.5 ps of insertion at ss on run 6's placement
   (runs/clock-tree-trials.rst); they have not yet been routed.
-* The project checks of `make signoff` on run 8's final database (clock
-  check with extraction, scan shift, four-state, floorplan check): see the
-  runs table for what finished.
 * Cells are about twice the 52,000 estimate, mostly in the transform and the
   spectrum product (runs/synthesis-size.rst).
 * The B1 stepping is not built.
@@ -87,18 +88,18 @@ Open:
 | setup at SS | slack at least 0 | passes in both modes at every corner (sign-off) | run 8 (1fc561a) |
 | hold at SS, TT, FF | slack at least 0 | -0.2 ps at ss (1 endpoint), -6.6 ps at ff (4 endpoints), both modes | run 8 sign-off |
 | hold buffers | few | 7,010 at the tree, 465 at global route | run 8 |
-| insertion delay | at most 350 ps | 412.3 ps at ss, 318.3 at tt, 271.8 at ff (placement estimate) | run 6 (run 8's tree scripts), `make clock-check` |
-| skew | at most 80 ps | 105.0 ps at ss, 83.6 at tt, 76.0 at ff (placement estimate) | run 6 |
-| clock pin slew at TT | at most 60 ps (sign-off) | 61.0 ps (placement estimate) | run 6 |
-| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54% | run 8 (final stage) |
+| insertion delay | at most 350 ps | 393.8 ps at ss, 304.1 at tt, 256.7 at ff, both modes (extracted) | run 8 final database, `make clock-check` |
+| skew | at most 80 ps | 113.0 ps at ss, 89.9 at tt, 78.5 at ff, both modes (extracted) | run 8 final database, `make clock-check` |
+| clock pin slew at TT | at most 60 ps (sign-off) | 56.5 ps (extracted) | run 8 final database, `make clock-check` |
+| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um (1.600:1), 54.0% | run 8 final database, scripts/check_floorplan.py |
 | global route | no overflow on M2 to M7 | 0 overflow, 15.8% usage | run 8 |
 | detailed route | no violation | 0 after 8 iterations | run 8 |
 | static IR drop | at most 3% per rail | 8.45% VDD, 10.29% VSS | run 8 sign-off |
 | DRC | no class beyond a stock block's | M5.W.3 (12) and M7.W.2 (150) | run 8 sign-off |
 | LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 8 sign-off |
-| SLVT share | at most 32% of cells | 1.7% of 106,170 cells | run 4 after global route |
-| spare cells | at least 2%, within 30 um | 2.51% of 106,170 instances, 18.0 um (doc/spare_cells.csv) | run 4 after global route |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 6 final-stage trial netlist (runs/route-4.rst) |
+| SLVT share | at most 32% of cells | 1.5% of 106,312 cells | run 8 final database, scripts/check_floorplan.py |
+| spare cells | at least 2%, within 30 um | 2.50% of 106,312 instances, 17.4 um | run 8 final database, scripts/check_floorplan.py |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes on the final netlist | run 8 |
 | cells (estimate) | about 52,000 | 100,990 at synthesis | first synthesis (66ebcaf) |
 
 ## Layout of the repository
