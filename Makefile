@@ -151,14 +151,14 @@ $(RESULTS)/8_route.odb: $(STAMPS)/detail_route.sha256
 
 # HOLD REPAIR ON THE ROUTED DATABASE
 $(STAMPS)/eco_hold.sha256: $(RESULTS)/8_route.odb FORCE
-	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/eco_hold.tcl $(SDC_FILES),$(THREADS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/eco_hold.tcl $(SDC_FILES),$(THREADS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
 
 $(RESULTS)/8_eco.odb: $(STAMPS)/eco_hold.sha256
 	$(call OPENROAD_SCRIPT,eco_hold)
 
 # FILL, FINAL DATABASE, DEF AND NETLIST
 $(STAMPS)/final.sha256: $(RESULTS)/8_eco.odb FORCE
-	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
 
 $(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256
 	$(call OPENROAD_SCRIPT,final)
