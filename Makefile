@@ -150,6 +150,9 @@ $(RESULTS)/8_route.odb: $(STAMPS)/detail_route.sha256
 	$(call OPENROAD_SCRIPT,detail_route)
 
 # HOLD REPAIR ON THE ROUTED DATABASE
+# Not yet in the chain to the final stage: on run 8 its detailed route took up every net
+# again rather than the changed ones (over a million violations at 30% of the first
+# iteration) and was stopped. make eco runs it alone.
 $(STAMPS)/eco_hold.sha256: $(RESULTS)/8_route.odb FORCE
 	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/eco_hold.tcl $(SDC_FILES),$(THREADS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
 
@@ -157,7 +160,7 @@ $(RESULTS)/8_eco.odb: $(STAMPS)/eco_hold.sha256
 	$(call OPENROAD_SCRIPT,eco_hold)
 
 # FILL, FINAL DATABASE, DEF AND NETLIST
-$(STAMPS)/final.sha256: $(RESULTS)/8_eco.odb FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/8_route.odb FORCE
 	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
 
 $(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256

@@ -7,6 +7,10 @@ set reports $::env(REPORTS)
 set block [ord::get_db_block]
 
 # HOLD REPAIR ON THE ROUTED DATABASE
+# Status: on run 8 the repair and the incremental global route ran (714 cells, 1,425
+# nets), but the detailed route below then took up every net again, reached over a million
+# violations at 30% of its first iteration and 45 GB, and was stopped. The stage is not yet
+# in the chain to the final stage.
 # Hold was repaired to 10 ps at global route, with wire parasitics estimated from the global
 # route. Timed with parasitics extracted from the routed wires, run 8 missed hold at 5
 # endpoints in sign-off, by up to 6.6 ps at ff. This stage times the routed database with
