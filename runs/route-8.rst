@@ -140,8 +140,12 @@ Causes, as far as read:
   LEF gives none. With it, the hold ECO stage (flow/eco_hold.tcl) sees run
   8's routed database as sign-off does: setup +41.8 ps, hold +0.1 ps at ss,
   +0.3 at tt and -6.6 at ff. A first ECO run before this fix added 909 cells
-  against the wrong view and was stopped; the ECO with the fix had not
-  finished when this record was written.
+  against the wrong view and was stopped. The second, with the fix, added 714
+  cells and routed 1,425 nets globally, but its detailed route took up every
+  net again rather than the changed ones: 1,005,126 violations at 30% of the
+  first iteration, with 45 GB in use, so it was stopped. The ECO stage is
+  therefore not in the chain to the final stage yet, and run 8's hold misses
+  stand.
 * DRC: both rules fire on the macro grid's via stacks (M7 pads as wide as the
   M9 straps; M5 patches at one strap by a macro edge). The core stacks were
   narrowed in 1fc561a; the macro grid's were not.

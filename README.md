@@ -24,12 +24,13 @@ signoff/pending with its figure and cause. The clock trees miss their
 insertion and skew targets at ss.
 
 The repository at its head has moved on from run 8 in the flow only: the
-hold ECO stage on the routed database (flow/eco_hold.tcl, between detailed
-route and final), the flow's extraction read back into timing for each corner
-(flow/extract.tcl; before it, the final stage's report ran without parasitics),
-and the optional gate-copy tree (`CLOCK_GATE_COPY_SINKS`, off by default).
-The ECO stage has not yet run to the end, so `make signoff` at the head has
-not been run.
+flow's extraction is read back into timing for each corner (flow/extract.tcl;
+before it, the final stage's report ran without parasitics), a hold ECO stage
+on the routed database (`make eco`, flow/eco_hold.tcl) whose detailed route
+does not yet work and which is kept out of the chain, and the optional
+gate-copy tree (`CLOCK_GATE_COPY_SINKS`, off by default). With these defaults
+`make signoff` at the head builds the same stages as run 8; it has not been
+run from a clean checkout at the head.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
