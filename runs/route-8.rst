@@ -146,6 +146,9 @@ Causes, as far as read:
   first iteration, with 45 GB in use, so it was stopped. The ECO stage is
   therefore not in the chain to the final stage yet, and run 8's hold misses
   stand.
+  The final stage at commit 9419667 (``make final`` on a copy of run 8's
+  routed database, with the SPEF read back) reports setup +41.8 ps at ss and
+  worst hold -6.6 ps, hold +0.1 ps at ss: the same as sign-off.
 * DRC: both rules fire on the macro grid's via stacks (M7 pads as wide as the
   M9 straps; M5 patches at one strap by a macro edge). The core stacks were
   narrowed in 1fc561a; the macro grid's were not.
