@@ -58,8 +58,8 @@ Closed:
   scan shift through all 8 chains, four-state and the floorplan, scan, spare
   and SLVT check pass; the clock tree check fails on insertion and skew. It
   ended with exit status 2, as it must while a check fails.
-* `make ci` passes on a clean clone with an empty HOME (commit 1fc561a, about
-  22 min beside other runs).
+* `make ci` passes on a clean clone with an empty HOME (commits 1fc561a and
+  5620264, 22 min each beside other runs).
 * Project checks, each shown failing on a bad input: the floorplan and scan
   check (`scripts/check_floorplan.py`), the clock tree check
   (`make clock-check`), the scan shift simulation (`make scan-shift`), and the
