@@ -58,7 +58,7 @@ Closed:
   scan shift through all 8 chains, four-state and the floorplan, scan, spare
   and SLVT check pass; the clock tree check fails on insertion and skew. It
   ended with exit status 2, as it must while a check fails.
-* Hand-off views: `make views` on run 8's final database (commit fac2fec,
+* Hand-off views: `make views` on run 8's final database (commit 59eb078,
   10 min) wrote the LEF abstract, the netlist, SPEF and Liberty for ss, tt
   and ff (each Liberty in its own session) and the mode SDCs. They have not
   been read back by a top level.
