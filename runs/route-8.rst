@@ -106,6 +106,13 @@ Worst path of each group in mode func, from sign-off's timing reports
     FF hold   clk_core    g_lag[4].u_lag.macro_addr[7] -> g_lag[4].u_lag.u_acc.u_macro addr_in[7] -0.0066
     FF hold   clk_fabric  scan_in[7] (port) -> u_reset.fabric_retime_fabric[0]/SI                 +0.0029
 
+A second ``signoff run`` on run 8's files, from the repository at 2cd23cf
+with signoff/pending filled in (``-j 6``, no ``--record``), printed lock
+PASS (against the locked limits, which the clean clone could not reach),
+the same passes, and OPEN for electrical, slack, ir and drc: each failing
+item matched a pending row. It had not reached its verdict line when this
+record was written (its rtl and routing checks were still running).
+
 Project checks of make signoff
 ------------------------------
 
