@@ -149,9 +149,14 @@ grid is M9 vertical straps and M8 horizontal straps above them.
   wide (M2 to M9). Wider stacks closed too many M3, M5 and M7 tracks.
 * M8 straps over every sixth rail of each net run across the whole core,
   macros included. In the rows they lie right above a rail of their own net,
-  whose stacks join them. Over the macros and their halos each crossing with
-  an M9 strap of its own net gets a V8 pair, and a macro stack of the other
-  net that comes within 0.12 um of a strap is left out.
+  whose stacks join them. Over a macro a strap runs on the row of its own
+  net's M4 pins nearest to its rail (at most 0.384 um off), so that the
+  macro stacks of that row lie inside it and the other net's rows keep
+  0.22 um from it; it steps to that row and back in the halo through a
+  connector as wide as the strap. Every crossing with an M9 strap of its own
+  net that has no stack gets a V8 pair. No macro stack is left out: the
+  grid of run 9, which left out every macro stack within 0.12 um of a strap
+  on its rail, doubled the VSS drop (runs/ir-9.rst).
 * The macros' M4 supply pins are joined to every M9 strap above them by
   stacks four cuts wide. Wider pads break the M7 maximum width and the M5
   width rule.
