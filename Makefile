@@ -327,6 +327,11 @@ signoff:
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
 	done; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/9_final.odb || { echo "FAIL check_floorplan"; failed=1; }; \
+	for check in b1-layout b1-four-state; do \
+	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
+	done; \
+	signoff run $(B1_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 || failed=1; \
+	$(MAKE) b1-xor || { echo "FAIL make b1-xor"; failed=1; }; \
 	exit $$failed
 
 # PICTURES

@@ -136,7 +136,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages into `build/lopperblade/`; `eco` plans slew and hold edits from extracted timing, draws the grid again, and routes only the changed nets |
-| `make signoff` | every stage to GDS, `signoff run` in both modes, and the project's checks |
+| `make signoff` | every stage to GDS, `signoff run` in both modes, and the project's checks; then the B1 edit on that database, its `signoff run`, its four-state check and the XOR through M1 against the base; fails at the end if any part failed |
 | `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks |
 | `make views` | the hand-off views: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode written resolved |
 | `make views-check` | reads the views back as a top level would (tests/top/) |
