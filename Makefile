@@ -242,8 +242,8 @@ views-check: views
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) MODE=$$mode SDC=$(VIEWS)/$$mode.sdc ENDPOINTS=$(REPORTS)/views_$${mode}_endpoints.txt \
-	    sta -no_init -exit tests/top/sdc_alone.tcl > $(LOGS)/sdc_alone_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(FAIL|SDC ALONE|(func|shift):)' $(LOGS)/sdc_alone_$$mode.log; \
+	    COMMITTED=$(REPORTS)/views_$${mode}_committed_endpoints.txt sta -no_init -exit tests/top/sdc_alone.tcl > $(LOGS)/sdc_alone_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(Warning: There|FAIL|SDC ALONE|(func|shift):)' $(LOGS)/sdc_alone_$$mode.log; \
 	done; \
 	VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) $(OPENROAD) tests/top/floorplan.tcl > $(LOGS)/top_floorplan.log 2>&1 || failed=1; \
 	grep -E '^(block|signal pins|detailed route|FAIL|TOP)' $(LOGS)/top_floorplan.log; \

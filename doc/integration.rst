@@ -98,10 +98,17 @@ Views
 OpenROAD session of its own: the LEF abstract, the netlist without fillers,
 SPEF for ss, tt and ff, a Liberty timing model per corner (each with that
 corner's libraries alone) and one SDC per mode written resolved from a timing
-session, so that it sources nothing. ``make views-check`` reads them back as a
-top level would: the SDC alone in OpenSTA against the block's own endpoint
-slacks, the LEF placed and routed to in a small top, and the Liberty and
-netlist timed at each corner against the port budgets.
+session, so that it sources nothing. The port budgets stand in it as plain
+delays from a reference register, as sign-off checked them. In the
+shift SDC ``scan_en`` is held at 1 on the SE pins of the scan flops, not on
+the port, and is timed into the clock gates' SE pins with a bound of one core
+period. The kit's ICG model drops the rising CLK to GCLK arc once SE is a
+constant, so a top level must not hold the gates' SE pins either, or every
+register behind a gate loses its clock. ``make views-check`` reads them back
+as a top level would: the SDC alone in OpenSTA against the endpoint slacks of
+the writing session and of the committed SDC, the LEF placed and routed to in
+a small top, and the Liberty and netlist timed at each corner against the
+port budgets.
 
 Clocks must be propagated at the top. With ideal clocks OpenSTA removes the
 block's internal clock delay from every arc and reports false misses.
@@ -109,10 +116,9 @@ block's internal clock delay from every arc and reports false misses.
 Not checked
 -----------
 
-* The read-back ran on run 8's views. The shift-mode SDC leaves 24,081
-  endpoints unconstrained when read alone in OpenSTA, as the project's own
-  shift constraints do, while sign-off's shift mode adds the port budgets from
-  its configuration. The hand-off shift SDC does not yet carry them.
+* The top-level read-back ran on run 8's views. On run 9 only the SDC of
+  each mode was read alone, with no unconstrained endpoint in either mode
+  (see the run record named in the README).
 * The Liberty models hold no derates. The 5% OCV and the macros' 10% derate
   must be applied at the top.
 * No top-level DRC, LVS or extraction of the top's wires was run, and no top

@@ -118,10 +118,71 @@ if {$view eq "constraints"} {
   read_spef $views/${design}_$corner.spef
   set ::env(SCAN_ENABLE_FREE) 0
   read_sdc constraints/$mode.sdc
-  write_sdc -no_timestamp $views/$mode.sdc
 
   source [file join [file dirname [info script]] endpoints.tcl]
   file mkdir $::env(REPORTS)
+  set count [write_endpoints $::env(REPORTS)/views_${mode}_committed_endpoints.txt]
+  puts "constraints $mode: $count clocks and endpoints from the committed SDC"
+
+  # SCAN ENABLE TREE
+  # The loads of scan_en behind its buffers and inverters are the scan flops' SE pins and the
+  # clock gates' test pins. Anything else would be left out of the case analysis below.
+  set scan_enable_port [get_ports scan_en]
+  set scan_enable_net [get_nets [get_name $scan_enable_port]]
+  if {[get_name [get_ports -quiet -of_objects $scan_enable_net]] ne "scan_en"} {
+    utl::error FLW 81 "No net named scan_en connects to the scan_en port"
+  }
+  set flop_enables {}
+  set gate_enables {}
+  set nets [list $scan_enable_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set pin_name [get_property $pin lib_pin_name]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      } elseif {[string match SDF* [get_name $lib_cell]] && $pin_name eq "SE"} {
+        lappend flop_enables $pin
+      } elseif {[string match ICG* [get_name $lib_cell]] && $pin_name eq "SE"} {
+        lappend gate_enables $pin
+      } else {
+        utl::error FLW 82 "scan_en reaches [get_full_name $pin] of a [get_name $lib_cell]"
+      }
+    }
+  }
+  puts "scan_en: [llength $flop_enables] scan flop SE pins, [llength $gate_enables] clock gate test pins"
+
+  # CLOCK GATES IN SHIFT
+  # The kit's ICG cells give CLK to GCLK as a plain rising arc and a falling arc under the
+  # condition ENA + !ENA * SE. With SE held at 1, OpenSTA takes that condition as true and drops
+  # the plain arc, so no rising clock edge passes a gate and every register behind one loses its
+  # clock. The hand-off SDC therefore holds the scan flops' SE pins in place of the port, and
+  # times scan_en into the gates' test pins with the bound that func.sdc gives it in the flow.
+  if {[llength $gate_enables] && [sta::pin_sim_logic_value [lindex $gate_enables 0]] eq "1"} {
+    set values {}
+    foreach pin $flop_enables {
+      dict lappend values [sta::pin_sim_logic_value $pin] $pin
+    }
+    if {[lsort [dict keys $values]] ne {1}} {
+      utl::error FLW 83 "scan_en leaves scan flop SE pins at [dict keys $values]"
+    }
+    unset_case_analysis $scan_enable_port
+    set_case_analysis 1 $flop_enables
+    set_input_delay 0 -clock clk_core $scan_enable_port
+    set_max_delay 976.5625 -ignore_clock_latency -from $scan_enable_port -to $gate_enables
+    set_false_path -hold -from $scan_enable_port
+    puts "constraints $mode: case analysis moved from scan_en to [llength $flop_enables] scan flop SE pins"
+
+    # OpenSTA keeps the endpoints of its first timing update, which left out the pins that were
+    # constant then. The graph is built again and the parasitics read again, so that the gate
+    # test pins are listed below.
+    sta::network_changed_non_sdc
+    read_spef $views/${design}_$corner.spef
+  }
+
+  write_sdc -no_timestamp $views/$mode.sdc
   set count [write_endpoints $::env(REPORTS)/views_${mode}_endpoints.txt]
   puts "constraints $mode: $count clocks and endpoints in views_${mode}_endpoints.txt"
 }

@@ -1,5 +1,5 @@
-Run 8 views read back, and the XOR through M1
-=============================================
+Views read back on runs 8 and 9, and the XOR through M1
+=======================================================
 
 We read run 8's hand-off views back as a top level would, wrote the hand-off
 SDC of each mode so that it sources nothing, and checked the XOR script on
@@ -8,7 +8,9 @@ database of commit 1fc561a, the views written at commit 59eb078) in a
 scratch folder, with at most three threads. The scripts are
 ``scripts/xor_front.py``, ``flow/views.tcl`` and ``flow/endpoints.tcl``, and
 the top level in ``tests/top/``. No B1 GDS exists yet, so the XOR has been run
-only against copies of the base.
+only against copies of the base. On run 9 we found why the shift SDC left
+24,081 endpoints unconstrained when read alone, and changed how it is
+written, so that both modes now read alone as cleanly as sign-off reads them.
 
 XOR through M1
 --------------
@@ -167,8 +169,202 @@ netlist with ideal clocks. They are D and SI pins across the design and
 register such as ``g_lag[0].u_lag.addr[0][19]$_DFF_P_`` has clk_core on its
 clock pin and an enabled CLK to QN arc, yet OpenSTA reports no path from it.
 Run 8's sign-off found 0 unconstrained endpoints in shift mode (item
-``endpoints/shift`` of ``constrained``). The cause of the difference has not
-been found.
+``endpoints/shift`` of ``constrained``). The cause was found on run 9 and is
+given in the next section.
+
+Shift-mode SDC on run 9
+-----------------------
+
+Every session below ran on copies of run 9's final database and netlist in a
+scratch folder, with make's exported settings and one or two threads, and
+with ``flow/views.tcl``, ``flow/endpoints.tcl`` and ``tests/top/sdc_alone.tcl``
+as committed with this record. Run 9's own views folder was written at 13:45,
+before the final database was written again at 18:37, and its netlist and
+SPEF no longer match that database (the netlist written again has 141 lines
+more, and the old SPEF gave 160 ``STA-1651`` warnings of macro pins on other
+nets). A first
+read-back on them differed from the writing session by up to 79.69 ps at macro
+pins. The ``abstract`` (36 s) and ``parasitics`` (97 s) sessions therefore
+wrote the netlist and SPEF again, and every figure below is from those.
+
+The cause is the kit's clock gate model, not the port budgets. The shift
+SDC holds ``scan_en`` at 1 with ``set_case_analysis`` on the port, and the
+constant reaches the SE pins of the 18,758 scan flops and of the 69 ICG
+clock gates. The kit's ICG cells give CLK to GCLK as a plain rising arc and a
+falling arc under ``when : "(ENA) + (!ENA * SE)"``. With SE at 1 OpenSTA takes
+the condition as true and disables the plain arc (``report_disabled_edges``
+lists ``g_lag[0].u_lag.u_gate.u_icg CLK GCLK constant SE=1``), so only the
+falling clock edge passes a gate. No register behind a gate then has a
+rising edge, and none of its D and SI pins is checked nor does any path start
+from it. In functional mode SE is 0, the condition reduces to ENA and the
+plain arc stays, which is why func was clean.
+
+Sign-off does not add anything to the SDC from its configuration. By
+``signoff help timing`` a ``[[timing.port]]`` entry is a limit that the
+committed SDC must meet: its ``-min`` at most the first value of
+``input_ns`` or ``output_ns``, its ``-max`` at least the second, a driver no
+stronger than ``driver`` and a load no lighter than ``load_ff``, checked by
+the ``sdc`` items ``input_delay``, ``output_delay``, ``driver`` and ``load``
+of each mode. The constraints that run 9's sign-off read in shift mode at ss
+(its ``effective.sdc``) hold the same 4,556 lines as the SDC our session
+wrote from ``constraints/shift.sdc``, with the same ``set_case_analysis 1``
+on ``scan_en``, and differ only in the time unit and the clk_core reference
+register. Sign-off reaches 0 unconstrained endpoints because it reads its own
+copy of the kit's SEQ Liberty, in which the falling arc of the ICG cells has
+no condition. We copied nothing from it and did not edit the kit's Liberty.
+
+Every entry of ``signoff/lopperblade.limits.toml`` and of
+``signoff/lopperblade.toml`` is therefore already met by a line of the
+committed SDC, and the hand-off SDC carries that line as written back by the
+timer. None needed a translation, and no generator was written, because plain
+delays from the TOML files would count from the clock edge and not from the
+mean register arrival, and would replace the budgets that sign-off checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry (file)
+     - modes
+     - SDC lines that meet it
+   * - ``px_*``, input 0 to 0.44 ns (limits)
+     - func
+     - ``set_input_delay`` -min 0, -max 440 from the mean clk_core arrival
+   * - ``res_ready``, input 0 to 0.56 ns (limits)
+     - func
+     - ``set_input_delay`` -min 0, -max 560 from the mean clk_fabric arrival
+   * - ``res_*``, output 0 to 0.6 ns (limits)
+     - func
+     - ``set_output_delay`` -min 0, -max 600 on ``res_valid``, ``res_last``,
+       ``res_data``, from the mean clk_fabric arrival
+   * - ``scan_in*``, input 0 to 0.44 ns (ours)
+     - func
+     - -max 440 on ``scan_in[0]`` to ``[6]`` (clk_core), 560 on
+       ``scan_in[7]`` (clk_fabric)
+   * - ``scan_out*``, output 0 to 0.6 ns (ours)
+     - func
+     - -max 600 on all eight, by the clock of each chain
+   * - ``scan_in*``, ``scan_out*``, 0 to 2.5 ns (ours)
+     - shift
+     - -max 2500 in and out, by the clock of each chain
+   * - ``px_*``, ``res_ready``, ``res_*`` (ours)
+     - shift
+     - 440, 560 and 600 ps as in func
+   * - ``driver`` BUFx4_ASAP7_75t_R on every entry that has one
+     - both
+     - ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R`` on ``[all_inputs]``,
+       clocks, resets and ``scan_en`` included
+   * - ``load_ff = 10``
+     - both
+     - ``set_load 10`` on ``[all_outputs]``. The inputs that the limits give a
+       load (``px_*``, ``res_ready``) have none in the SDC, which the
+       ``load`` items of sign-off pass in both modes.
+
+Fix. After the committed SDC is read and its endpoint slacks written
+(``views_MODE_committed_endpoints.txt``), the ``constraints`` session walks
+the ``scan_en`` tree through its buffers and inverters and fails on any load
+other than a scan flop's or a clock gate's SE pin. Where the gates' SE is
+held at 1, it removes the case analysis from the port, sets it on the 18,758
+scan flop SE pins, and times ``scan_en`` into the 69 gate test pins with the
+bound that ``func.sdc`` gives it in the flow (``set_input_delay 0`` on
+clk_core, ``set_max_delay 976.5625 -ignore_clock_latency`` to those pins,
+``set_false_path -hold``). OpenSTA keeps the endpoints of its first update,
+so the session builds the graph again (``sta::network_changed_non_sdc``) and
+reads the SPEF again before it writes the SDC's slacks. The shift SDC grows
+from 4,556 to 23,386 lines with the pin case analysis. The func SDC is not
+touched and came out byte for byte as before.
+
+``tests/top/sdc_alone.tcl`` now also reads the committed SDC's slacks. Against
+the writing session every slack must agree to 0.05 ps, while an endpoint
+without any check may be listed by one session alone (OpenROAD and OpenSTA
+list the pins behind constants differently). Against the committed SDC a
+slack may only fall and an endpoint may gain a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC read alone in ``sta``
+     - time, peak memory
+     - exit
+     - result
+   * - func, as written
+     - 97 s, 1.4 GB
+     - 0
+     - check_setup clean, ``func: read alone, 39616 endpoints, 760 without
+       any check``, largest slack difference 0.00 ps from both references,
+       ``SDC ALONE PASS func``
+   * - shift, as written before (case analysis on the port)
+     - 66 s, 1.2 GB
+     - 1
+     - ``Warning: There are 24081 unconstrained endpoints.``, ``shift: read
+       alone, 39616 endpoints, 33320 without any check``, 0.00 ps from the
+       committed SDC, ``SDC ALONE FAIL shift``
+   * - shift, as written now
+     - 97 s, 1.4 GB
+     - 0
+     - check_setup clean, ``shift: read alone, 40020 endpoints, 1095 without
+       any check``, 0.00 ps from the writing session, ``against the committed
+       SDC, 32629 endpoints without any check there have one here, 286 have a
+       lower slack, the others differ by 0.00 ps at most``, ``SDC ALONE PASS
+       shift``
+   * - shift, with the two ``set_output_delay`` of ``scan_out[3]`` taken out
+     - 88 s, 1.4 GB
+     - 1
+     - ``Warning: There is 1 unconstrained endpoint.``, ``FAIL endpoint
+       scan_out[3]: slack unconstrained unconstrained, expected 7070.97
+       101.89``, ``SDC ALONE FAIL shift``
+
+The 760 endpoints without any check in func are the tie-held gate inputs
+described above. Shift leaves the same 760 and 335 more, the outputs of the
+``scan_en`` buffers whose only loads are now constant SE pins. None of them
+is unconstrained to ``check_setup``. The 32,629 endpoints that gain a check
+are 32,560 D and SI pins behind the gates and the 69 gate test pins (setup
+slack 214.75 ps at the least). The 286 lower slacks are D pins that paths from
+the gated registers now reach, such as
+``g_lag[0].u_lag.product_count[12]$_SDFFE_PP0P_/D`` at 9,051.93 ps in place of
+9,092.07 ps. No slack rose.
+
+We compared the slacks of the SDC read alone with those in run 9's sign-off
+report at ss (``timing/MODE/SS``, the least slack of each endpoint and side).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - sign-off endpoints
+     - timed here
+     - slacks compared
+     - largest difference
+   * - func
+     - 38,856
+     - all
+     - 77,692
+     - 0.005 ps
+   * - shift, as written now
+     - 38,856
+     - all
+     - 77,692
+     - 0.94 ps
+   * - shift, from the committed SDC in our session
+     - 38,856
+     - 6,296
+     - 12,572
+     - 8,493 ps
+
+The 0.94 ps of shift mode lies on the port paths, such as
+``u_ingest.input_data[11]$_DFF_P_/D`` at 9,045.87 ps against 9,044.93 ps.
+Our session picks the clk_core reference register while the gated
+registers are still without a clock, so it chose
+``u_resampler.line[199]$_DFF_P_`` where sign-off chose
+``u_packet.u_fifo.g_entry[19].stored[40]$_DFF_P_``. The last row shows how
+far the committed SDC read with the kit's Liberty was from sign-off: the FIFO
+word crossing into ``u_packet.u_stream.skid_word[48]`` kept only the 10 ns
+period (9,110.92 ps of slack), because the gated FIFO entries launched
+nothing, where sign-off bounds it to one core period (617.60 ps).
+
+A top level that reads the shift SDC with the kit's Liberty and holds
+``scan_en`` at 1 on its own port meets the same fault, since the constant
+then reaches the gates from above. It must leave the gates' SE pins free, as
+our SDC does, or use an ICG model whose rising arc has no condition.
 
 Top level
 ---------
@@ -298,7 +494,11 @@ What was not read or checked
 * The SPEF was read only by the SDC check. The top level has no wires of its
   own in timing, and its routed nets were not extracted.
 * Shift mode was not timed at the top, because the Liberty models functional
-  mode only. The shift SDC check fails as described above.
+  mode only. On run 9 its SDC was read alone on the block only.
+* The shift SDC's ``clk_core`` reference register is chosen while the gated
+  registers have no clock, 0.94 ps away from sign-off's choice.
+* No top level with a ``scan_en`` port of its own was timed in shift mode, and
+  no ICG model without the condition was tried.
 * The macros' 10% derate sits inside the model and cannot be applied at the
   top.
 * The top level has no power grid. VDD and VSS reach the block by global

@@ -1,7 +1,6 @@
 set views $::env(VIEWS)
 set mode $::env(MODE)
 set sdc $::env(SDC)
-set reference $::env(ENDPOINTS)
 
 suppress_msg 1212
 
@@ -32,81 +31,130 @@ if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -l
   incr failures
 }
 
-# ENDPOINTS AGAINST THE COMMITTED SDC
-# Setup and hold slack of every endpoint must agree with the session that read the committed
-# SDC on the final database. The tolerance only covers rounding between the two timers.
+# ENDPOINTS
 source [file join [file dirname [info script]] .. .. flow endpoints.tcl]
 set work $::env(TOP_WORK)
 file mkdir $work
 write_endpoints $work/${mode}_endpoints.txt
 
-proc read_lines {path} {
+proc read_endpoints {path} {
   set stream [open $path]
   set lines [split [string trim [read $stream]] \n]
   close $stream
-  return $lines
-}
-set expected {}
-foreach line [read_lines $reference] {
-  set words [split $line]
-  dict set expected [join [lrange $words 0 1]] [lrange $words 2 end]
-}
-set found {}
-foreach line [read_lines $work/${mode}_endpoints.txt] {
-  set words [split $line]
-  dict set found [join [lrange $words 0 1]] [lrange $words 2 end]
+  set endpoints {}
+  foreach line $lines {
+    set words [split $line]
+    dict set endpoints [join [lrange $words 0 1]] [lrange $words 2 end]
+  }
+  return $endpoints
 }
 
-set clocks 0
-set endpoints 0
-set unchecked 0
-set worst_gap 0.0
-set misses {}
-dict for {key values} $expected {
-  set kind [lindex [split $key] 0]
-  if {$kind eq "clock"} {
-    incr clocks
-  } else {
-    incr endpoints
-  }
-  if {![dict exists $found $key]} {
-    lappend misses "$key is missing"
-    continue
-  }
-  set other [dict get $found $key]
-  if {$kind eq "clock"} {
-    if {$values ne $other} {
-      lappend misses "$key: $other, expected $values"
+# Setup and hold slack of every endpoint must agree with the session that wrote the SDC, to
+# 0.05 ps for rounding between the two timers. An endpoint without any check may be listed by
+# one session alone, because OpenROAD and OpenSTA list the pins behind constants differently.
+# Against the committed SDC a slack may also fall, and an endpoint may gain a check, because
+# the hand-off SDC clocks the registers behind the clock gates in shift mode (see
+# flow/views.tcl).
+proc compare {expected found bound} {
+  set clocks 0
+  set endpoints 0
+  set gained 0
+  set lower 0
+  set worst_gap 0.0
+  set misses {}
+  dict for {key values} $expected {
+    set kind [lindex [split $key] 0]
+    if {$kind eq "clock"} {
+      incr clocks
+    } else {
+      incr endpoints
     }
-    continue
-  }
-  if {$other eq "unconstrained unconstrained"} {
-    incr unchecked
-  }
-  foreach value $values value_found $other {
-    if {[string is double -strict $value] && [string is double -strict $value_found]} {
-      set worst_gap [expr {max($worst_gap, abs($value - $value_found))}]
-      if {abs($value - $value_found) > 0.05} {
-        lappend misses "$key: slack $other, expected $values"
+    if {![dict exists $found $key]} {
+      if {$kind eq "clock" || $values ne "unconstrained unconstrained"} {
+        lappend misses "$key is missing"
       }
-    } elseif {$value ne $value_found} {
+      continue
+    }
+    set other [dict get $found $key]
+    if {$kind eq "clock"} {
+      if {$values ne $other} {
+        lappend misses "$key: $other, expected $values"
+      }
+      continue
+    }
+    if {$bound && $values eq "unconstrained unconstrained" && $other ne $values} {
+      incr gained
+      continue
+    }
+    set wrong 0
+    set fell 0
+    foreach value $values value_found $other {
+      if {[string is double -strict $value] && [string is double -strict $value_found]} {
+        set gap [expr {$value_found - $value}]
+        if {$bound && $gap < -0.05} {
+          set fell 1
+        } else {
+          set worst_gap [expr {max($worst_gap, abs($gap))}]
+          if {abs($gap) > 0.05} {
+            set wrong 1
+          }
+        }
+      } elseif {$value ne $value_found} {
+        set wrong 1
+      }
+    }
+    if {$wrong} {
       lappend misses "$key: slack $other, expected $values"
+    } elseif {$fell} {
+      incr lower
+    }
+  }
+  dict for {key values} $found {
+    if {[dict exists $expected $key] || $values eq "unconstrained unconstrained"} {
+      continue
+    }
+    if {$bound && [lindex [split $key] 0] ne "clock"} {
+      incr gained
+    } else {
+      lappend misses "$key is new"
+    }
+  }
+  return [list $clocks $endpoints $gained $lower $worst_gap $misses]
+}
+
+proc report_misses {misses} {
+  foreach miss [lrange $misses 0 19] {
+    puts "FAIL $miss"
+  }
+  if {[llength $misses] > 20} {
+    puts "FAIL and [expr {[llength $misses] - 20}] more"
+  }
+}
+
+set found [read_endpoints $work/${mode}_endpoints.txt]
+set read_endpoints 0
+set read_unchecked 0
+dict for {key values} $found {
+  if {[lindex [split $key] 0] eq "endpoint"} {
+    incr read_endpoints
+    if {$values eq "unconstrained unconstrained"} {
+      incr read_unchecked
     }
   }
 }
-dict for {key values} $found {
-  if {![dict exists $expected $key]} {
-    lappend misses "$key is new"
-  }
-}
-puts [format "%s: %d clocks, %d endpoints (%d without any check), largest slack difference %.2f ps" $mode $clocks $endpoints $unchecked $worst_gap]
-foreach miss [lrange $misses 0 19] {
-  puts "FAIL $miss"
-}
-if {[llength $misses] > 20} {
-  puts "FAIL and [expr {[llength $misses] - 20}] more"
-}
-if {$failures || [llength $misses]} {
+puts [format "%s: read alone, %d endpoints, %d without any check" $mode $read_endpoints $read_unchecked]
+
+lassign [compare [read_endpoints $::env(ENDPOINTS)] $found 0] clocks endpoints gained lower worst_gap misses
+puts [format "%s: against the writing session, %d clocks and %d endpoints, largest slack difference %.2f ps" $mode $clocks $endpoints $worst_gap]
+report_misses $misses
+set failures [expr {$failures + [llength $misses]}]
+
+lassign [compare [read_endpoints $::env(COMMITTED)] $found 1] clocks endpoints gained lower worst_gap misses
+puts [format "%s: against the committed SDC, %d endpoints without any check there have one here, %d have a lower slack, the others differ by %.2f ps at most" $mode $gained $lower $worst_gap]
+report_misses $misses
+set failures [expr {$failures + [llength $misses]}]
+
+if {$failures} {
   puts "SDC ALONE FAIL $mode"
   exit 1
 }
