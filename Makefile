@@ -179,7 +179,7 @@ $(RESULTS)/8_eco.odb: $(STAMPS)/eco_route.sha256
 
 # FILL, FINAL DATABASE, DEF AND NETLIST
 $(STAMPS)/final.sha256: $(RESULTS)/8_eco.odb FORCE
-	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/final.tcl $(SDC_FILES),$(THREADS))
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/final.tcl flow/fill_write.tcl $(SDC_FILES),$(THREADS))
 
 $(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256
 	$(call OPENROAD_SCRIPT,final)

@@ -67,7 +67,7 @@ $(B1_RESULTS)/8_eco.odb: $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.t
 	ECO_OUTPUT=$@ $(call B1_SCRIPT,eco_route)
 
 $(B1_RESULTS)/9_final.odb $(B1_RESULTS)/9_final.def $(B1_RESULTS)/9_final.v &: $(B1_RESULTS)/8_eco.odb \
-  flow/eco_b1_final.tcl flow/platform.tcl flow/checks.tcl
+  flow/eco_b1_final.tcl flow/fill_write.tcl flow/platform.tcl flow/checks.tcl
 	$(call B1_SCRIPT,eco_b1_final)
 
 $(B1_RESULTS)/9_final.gds: $(B1_RESULTS)/9_final.def flow/stream_gds.py
