@@ -80,3 +80,10 @@ $(B1_RESULTS)/9_final.gds: $(B1_RESULTS)/9_final.def flow/stream_gds.py
 b1-layout-check: b1-layout
 	signoff run $(B1_CONFIG) -D build=$(BUILD) --only equiv,frozen,goals,lvs -j $(THREADS) \
 	  --out $(BUILD)/signoff/b1_layout
+
+# SPARE-CELL MAP
+# doc/spare_cells_b1.csv is generated from the B1 final database and committed. A spare
+# counts as used where any of its pins is on another net than in the base.
+.PHONY: b1-spare-map
+b1-spare-map: $(B1_RESULTS)/9_final.odb $(RESULTS)/9_final.odb scripts/spare_map.py
+	openroad -python -exit scripts/spare_map.py $< doc/spare_cells_b1.csv --base $(RESULTS)/9_final.odb
