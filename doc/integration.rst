@@ -116,9 +116,10 @@ block's internal clock delay from every arc and reports false misses.
 Not checked
 -----------
 
-* The top-level read-back ran on run 8's views. On run 9 only the SDC of
-  each mode was read alone, with no unconstrained endpoint in either mode
-  (see the run record named in the README).
+* The read-back passed on run 9's views, written again from its final
+  database in a scratch folder, with no unconstrained endpoint in either mode
+  when each SDC is read alone (see the run record named in the README). Run
+  9's own views folder predates its final database.
 * The Liberty models hold no derates. The 5% OCV and the macros' 10% derate
   must be applied at the top.
 * No top-level DRC, LVS or extraction of the top's wires was run, and no top

@@ -361,6 +361,74 @@ word crossing into ``u_packet.u_stream.skid_word[48]`` kept only the 10 ns
 period (9,110.92 ps of slack), because the gated FIFO entries launched
 nothing, where sign-off bounds it to one core period (617.60 ps).
 
+The walk of the ``scan_en`` tree was seen to fail once. On a copy of the final
+database with one AND2x2_ASAP7_75t_R added on the ``scan_en`` net, the shift
+session stopped with ``[ERROR FLW-0082] scan_en reaches extra_scan_en_load/A
+of a AND2x2_ASAP7_75t_R`` (95 s) and wrote no SDC. On a copy with an
+INVx1_ASAP7_75t_R put between ``scan_en`` and the SE pin of the spare flop
+``spare_132_flop_17``, it stopped with ``[ERROR FLW-0083] scan_en leaves scan
+flop SE pins at 0 1`` (151 s). A second shift session on
+the real database wrote both endpoint files byte for byte again, and the same
+SDC except for the order of the two ``fakeram_256x128`` derate lines.
+
+With the netlist and SPEF written again, we also wrote the three Liberty
+models (207, 186 and 208 s, 2.4 GB each) and ran the rest of the read-back
+on run 9's views. ``tests/top/floorplan.tcl`` passed as on run 8 (71 s, 0.9
+GB, 107 nets routed, 0 violations), and ``tests/top/timing.tcl`` passed at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst slack on run 9's views (ps)
+     - ss
+     - tt
+     - ff
+   * - setup, ``px_*`` inputs
+     - 238.5
+     - 339.6
+     - 392.4
+   * - hold, ``px_*`` inputs
+     - 120.3
+     - 73.7
+     - 44.1
+   * - setup, ``res_ready``
+     - 172.6
+     - 321.2
+     - 394.5
+   * - hold, ``res_ready``
+     - 166.6
+     - 106.3
+     - 74.6
+   * - setup, ``res_*`` outputs
+     - 426.4
+     - 484.6
+     - 518.3
+   * - hold, ``res_*`` outputs
+     - 98.8
+     - 65.4
+     - 45.3
+   * - setup, ``scan_in``
+     - 282.6
+     - 352.8
+     - 392.5
+   * - hold, ``scan_in``
+     - 71.8
+     - 54.8
+     - 43.3
+   * - setup, ``scan_out``
+     - 64.4
+     - 143.5
+     - 186.4
+   * - hold, ``scan_out``
+     - 76.6
+     - 48.3
+     - 32.0
+   * - resets
+     - 981.1
+     - 986.0
+     - 987.8
+
 A top level that reads the shift SDC with the kit's Liberty and holds
 ``scan_en`` at 1 on its own port meets the same fault, since the constant
 then reaches the gates from above. It must leave the gates' SE pins free, as
@@ -499,6 +567,9 @@ What was not read or checked
   registers have no clock, 0.94 ps away from sign-off's choice.
 * No top level with a ``scan_en`` port of its own was timed in shift mode, and
   no ICG model without the condition was tried.
+* ``make views`` and ``make views-check`` were not run as targets on run 9.
+  Each session was started by hand with make's settings, and the changed
+  recipe was seen only in ``make -n``.
 * The macros' 10% derate sits inside the model and cannot be applied at the
   top.
 * The top level has no power grid. VDD and VSS reach the block by global
