@@ -51,8 +51,10 @@ that the block's views carry, so that the port budgets hold.
 
 The insertion and skew that the block's trees give on the final database,
 with extracted parasitics, are measured by ``make clock-check`` and recorded
-in the run record named in the README. At run 9 the trees are those of run 8
-and miss the block's own targets at ss (350 ps insertion, 80 ps skew).
+in the run record named in the README. At run 9c the trees are still those of
+run 8 and miss the block's own targets at ss (350 ps insertion, 80 ps skew).
+The designed tree of the flow's head gave 315.4 ps and 59.7 ps at ss on the
+globally routed database of run 10, an estimate from placement.
 
 Resets
 ------
@@ -76,8 +78,8 @@ Power
 The block is fed from the ASIC's top grid at M9 points on an array of 40 um
 pitch per rail, starting 20 um from the south and west edges, each point on
 the nearest M9 strap of its net. The sign-off configuration holds these
-points. The block's static drop is at most 3% per rail at the feed points
-(run 9, see the README). Its share of the chip's budget is this 3%, and the
+points. The block's static drop must stay within 3% per rail from the feed
+points, and run 9c's sign-off gives 2.03% on VDD and 2.26% on VSS. Its share of the chip's budget is this 3%, and the
 top grid's drop to the feed points adds to it.
 
 The supply pins in the LEF are the M9 straps, 1.9 um wide at a 7.2 um pitch

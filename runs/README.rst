@@ -158,3 +158,23 @@ where a global route finished, else the placer's routability estimate.
      - router: 0; deck: passes
      - 31,461 with the macros
      - route-9.rst
+   * - run 9c
+     - 7d97d6a
+     - run 8's routed database, ECO stages with the grid of 1bacec5, final, GDS, signoff run, project checks
+     - +41.8 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - router: 0; deck: passes; IR 2.03% / 2.26%
+     - 31,461 with the macros
+     - route-9c.rst
+   * - run 10
+     - 7d97d6a
+     - clean make signoff; global route (detailed route ended by the kernel, memory)
+     - +11.4 at global route
+     - 0
+     - +14.9 at global route
+     - 0
+     - not run
+     - 30,306 with the macros, at placement
+     - route-10.rst
