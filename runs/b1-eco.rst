@@ -13,6 +13,75 @@ a final database with the B1 netlist of ``make b1-synth`` beside it, at 4
 threads unless stated. The base databases were run 8's (``make signoff`` of
 commit 1fc561a) and run 9's (the current flow, written at 17:11).
 
+Result on run 9c
+----------------
+
+Run 9c's final database (runs/route-9c.rst) is the base. In build/run9c::
+
+    make b1-layout BUILD=build/run9c THREADS=4 -o build/run9c/lopperblade/9_final.odb -o build/run9c/lopperblade/9_final.gds
+    make b1-xor BUILD=build/run9c -o build/run9c/lopperblade/9_final.gds -o build/run9c/lopperblade_b1/9_final.gds
+    signoff run signoff/lopperblade_b1.toml -D build=build/run9c -j 4 --out build/run9c/signoff/b1
+
+The edit chose the same 20 spares and 44 nets as on run 9::
+
+    eco hold: 44 changed nets, 104944 held nets as special wires, ... 0 guides kept, 75 s, peak 1052 MB
+    eco route: 0 violations, 498 s, peak 5256 MB
+    held nets compared    105024
+    held nets differing   0
+    eco compare: 0 held nets differ, 0 missing
+
+The XOR through M1 against run 9c's GDS::
+
+    DIFF 19/0 M1: 50 polygons, 0.009713 um2, base 3205283 shapes 0 texts, revision 3205300 shapes 0 texts, first at (153.8280, 87.5500) um
+    XOR FAIL: 1 of 19 layers through M1 differ or are empty
+
+The full B1 sign-off (``-j 4``, 99 min beside run 9c's second run)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 77 s
+    PASS  bench        16 of 16 items passed, 164 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 250 s
+    PASS  crossings    5 of 5 items passed, 299 s
+    PASS  equiv        6 of 6 items passed, 311 s
+    PASS  coverage     3 of 3 items passed, 485 s
+    PASS  placement    4 of 4 items passed, 542 s
+    FAIL  frozen       7 of 8 items passed, 619 s
+            fail layer/M1: 41 changes: _082507_ (VIA12 new at 176.409 87.291), _082509_ (VIA12 new at 173.637 8...
+    PASS  grid         7 of 7 items passed, 672 s
+    PASS  lvs          7 of 7 items passed, 892 s
+    PASS  electrical   13 of 13 items passed, 1787 s
+    PASS  parasitics   3 of 3 items passed, 1787 s
+    PASS  slack        42 of 42 items passed, 1793 s
+    PASS  corners      11 of 11 items passed, 1793 s
+    PASS  power        4 of 4 items passed, 2064 s
+    PASS  gatesim      24 of 24 items passed, 2270 s
+    PASS  exceptions   3 of 3 items passed, 2484 s
+    PASS  constrained  19 of 19 items passed, 2485 s
+    PASS  clocks       16 of 16 items passed, 2485 s
+    PASS  sdc          23 of 23 items passed, 2485 s
+    PASS  macros       19 of 19 items passed, 2612 s
+    PASS  ir           2 of 2 items passed, 2762 s
+    PASS  mutants      2 of 2 items passed, 4012 s
+    PASS  routing      6 of 6 items passed, 4422 s
+    PASS  rtl          7 of 7 items passed, 4964 s
+    PASS  drc          3 of 3 items passed, 4997 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL lopperblade-b1 (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, r...
+
+Every check of the B1 netlist and layout passes except two. The [frozen] M1
+item fails on the V1 vias as on run 9, and it now stands in signoff/pending
+(added after this run had started). The record check fails because
+runs/signoff.csv holds no figures for lopperblade-b1 yet; B1 needs one run
+with ``--record``, which was not made. The goals (no cell added, removed,
+moved or resized) pass, and so do LVS, with no short on this base, and the
+timing of B1 in both modes at every corner.
+
 Result on run 9
 ---------------
 
