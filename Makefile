@@ -82,10 +82,12 @@ picture: $(REPORTS)/5_dpl.png
 
 # CONTENT STAMPS
 # A stage reruns only when the hash of its inputs changes, never on file dates alone.
+# The new hash goes to a file of the shell's own, so that the sign-off branches, which
+# run side by side, can look at the same stamp without racing.
 define stamp
 	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
@@ -205,51 +207,55 @@ $(RESULTS)/9_final.gds: $(RESULTS)/9_final.def flow/stream_gds.py
 
 # HAND-OFF VIEWS
 # One OpenROAD session writes the abstract and the netlist, one the parasitics, and one
-# each corner's timing model.
-VIEWS := $(RESULTS)/views
+# each corner's timing model. VIEW_RESULTS names the revision: the base by default, B1
+# through b1-views.
+VIEW_RESULTS ?= $(RESULTS)
+VIEWS := $(VIEW_RESULTS)/views
+VIEW_LOGS := $(VIEW_RESULTS)/logs
+VIEW_REPORTS := $(VIEW_RESULTS)/reports
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
 VIEW_SDC_FILES := $(VIEW_MODES:%=$(VIEWS)/%.sdc)
-VIEW_LOG = $(LOGS)/views_$(1)$(if $(2),_$(2)).log
-VIEW_SESSION = VIEW=$(1) CORNER=$(2) CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views.tcl > $(VIEW_LOG) 2>&1 \
-  || { tail -n 20 $(VIEW_LOG); exit 1; }
+VIEW_LOG = $(VIEW_LOGS)/views_$(1)$(if $(2),_$(2)).log
+VIEW_SESSION = RESULTS=$(VIEW_RESULTS) REPORTS=$(VIEW_REPORTS) VIEW=$(1) CORNER=$(2) CORNERS="$(VIEW_CORNERS)" \
+  $(OPENROAD) flow/views.tcl > $(VIEW_LOG) 2>&1 || { tail -n 20 $(VIEW_LOG); exit 1; }
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SDC_FILES) \
   $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(RESULTS)/9_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(VIEW_RESULTS)/9_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	$(call VIEW_SESSION,abstract)
 
-$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(RESULTS)/9_final.odb flow/views.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(VIEW_RESULTS)/9_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
 	$(call VIEW_SESSION,parasitics)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(RESULTS)/9_final.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEW_RESULTS)/9_final.odb flow/views.tcl $(SDC_FILES)
 	$(call VIEW_SESSION,timing,$*)
 
 # Each mode's SDC is written resolved from a timing session, so that it sources nothing.
-$(VIEWS)/%.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(RESULTS)/9_final.odb flow/views.tcl flow/endpoints.tcl constraints/%.sdc constraints/crossings.sdc
+$(VIEWS)/%.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(VIEW_RESULTS)/9_final.odb flow/views.tcl flow/endpoints.tcl constraints/%.sdc constraints/crossings.sdc
 	MODE=$* $(call VIEW_SESSION,constraints,$*)
 
 # READ-BACK OF THE VIEWS
-TOP_WORK := $(RESULTS)/top
+TOP_WORK := $(VIEW_RESULTS)/top
 
 .PHONY: views-check
 views-check: views
-	@mkdir -p $(TOP_WORK) $(LOGS)
+	@mkdir -p $(TOP_WORK) $(VIEW_LOGS)
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
-	  VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) MODE=$$mode SDC=$(VIEWS)/$$mode.sdc ENDPOINTS=$(REPORTS)/views_$${mode}_endpoints.txt \
-	    COMMITTED=$(REPORTS)/views_$${mode}_committed_endpoints.txt sta -no_init -exit tests/top/sdc_alone.tcl > $(LOGS)/sdc_alone_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(Warning: There|FAIL|SDC ALONE|(func|shift):)' $(LOGS)/sdc_alone_$$mode.log; \
+	  VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) MODE=$$mode SDC=$(VIEWS)/$$mode.sdc ENDPOINTS=$(VIEW_REPORTS)/views_$${mode}_endpoints.txt \
+	    COMMITTED=$(VIEW_REPORTS)/views_$${mode}_committed_endpoints.txt sta -no_init -exit tests/top/sdc_alone.tcl > $(VIEW_LOGS)/sdc_alone_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(Warning: There|FAIL|SDC ALONE|(func|shift):)' $(VIEW_LOGS)/sdc_alone_$$mode.log; \
 	done; \
-	VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) $(OPENROAD) tests/top/floorplan.tcl > $(LOGS)/top_floorplan.log 2>&1 || failed=1; \
-	grep -E '^(block|signal pins|detailed route|FAIL|TOP)' $(LOGS)/top_floorplan.log; \
+	VIEWS=$(VIEWS) TOP_WORK=$(TOP_WORK) $(OPENROAD) tests/top/floorplan.tcl > $(VIEW_LOGS)/top_floorplan.log 2>&1 || failed=1; \
+	grep -E '^(block|signal pins|detailed route|FAIL|TOP)' $(VIEW_LOGS)/top_floorplan.log; \
 	for corner in $(VIEW_CORNERS); do \
-	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -exit tests/top/timing.tcl > $(LOGS)/top_timing_$$corner.log 2>&1 || failed=1; \
-	  grep -E '^(insertion|setup|hold|FAIL|TOP)' $(LOGS)/top_timing_$$corner.log; \
+	  VIEWS=$(VIEWS) CORNER=$$corner sta -no_init -exit tests/top/timing.tcl > $(VIEW_LOGS)/top_timing_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(insertion|setup|hold|FAIL|TOP)' $(VIEW_LOGS)/top_timing_$$corner.log; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo PASS; else echo FAIL; fi; \
 	exit $$failed
@@ -319,19 +325,51 @@ spare-map: $(RESULTS)/9_final.odb scripts/spare_map.py
 # Every stage to GDS, the sign-off command in both modes at every corner, then the
 # project's own checks on the final database. Each check runs even when an earlier one
 # fails, and the target fails if any did.
+# FULL SIGN-OFF OF BOTH REVISIONS
+# Once the base's final database and GDS stand, three branches run side by side, each
+# with its own output: the base's signoff run; the project checks and hand-off views of
+# the base; and B1 (its edit, four-state check, signoff run, XOR through M1 and views).
+# make prints each branch's output when it ends, and the target fails if one failed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_BRANCHES := signoff-base signoff-checks signoff-b1
+
+.PHONY: $(SIGNOFF_BRANCHES)
 signoff:
 	$(MAKE) final gds
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/failed_branches
+	@$(MAKE) -k -j 3 --output-sync=target $(SIGNOFF_BRANCHES); status=$$?; \
+	if [ $$status -ne 0 ] || [ -s $(BUILD)/signoff/failed_branches ]; then \
+	  echo "SIGNOFF BRANCHES FAILED: $$(cat $(BUILD)/signoff/failed_branches 2>/dev/null | tr '\n' ' ')(make exit $$status)"; \
+	  exit 1; \
+	fi; \
+	echo "SIGNOFF BRANCHES PASSED: $(SIGNOFF_BRANCHES)"
+
+signoff-base:
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
+	  || { echo "FAIL signoff run $(SIGNOFF_CONFIG)"; echo $@ >> $(BUILD)/signoff/failed_branches; exit 1; }
+
+signoff-checks:
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || failed=1; \
 	for check in clock-check scan-shift four-state; do \
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
 	done; \
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/9_final.odb || { echo "FAIL check_floorplan"; failed=1; }; \
+	$(MAKE) views-check || { echo "FAIL make views-check"; failed=1; }; \
+	if [ $$failed -ne 0 ]; then echo $@ >> $(BUILD)/signoff/failed_branches; fi; \
+	exit $$failed
+
+signoff-b1:
+	@failed=0; \
 	for check in b1-layout b1-four-state; do \
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
 	done; \
-	signoff run $(B1_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 || failed=1; \
-	$(MAKE) b1-xor || { echo "FAIL make b1-xor"; failed=1; }; \
+	signoff run $(B1_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 \
+	  || { echo "FAIL signoff run $(B1_CONFIG)"; failed=1; }; \
+	for check in b1-xor b1-views; do \
+	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo $@ >> $(BUILD)/signoff/failed_branches; fi; \
 	exit $$failed
 
 # PICTURES

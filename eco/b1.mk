@@ -81,6 +81,12 @@ b1-layout-check: b1-layout
 	signoff run $(B1_CONFIG) -D build=$(BUILD) --only equiv,frozen,goals,lvs -j $(THREADS) \
 	  --out $(BUILD)/signoff/b1_layout
 
+# HAND-OFF VIEWS
+# The base's view rules, pointed at the B1 results, with the same read-back.
+.PHONY: b1-views
+b1-views: b1-layout
+	$(MAKE) views-check VIEW_RESULTS=$(B1_RESULTS)
+
 # SPARE-CELL MAP
 # doc/spare_cells_b1.csv is generated from the B1 final database and committed. A spare
 # counts as used where any of its pins is on another net than in the base.
