@@ -82,6 +82,44 @@ with ``--record``, which was not made. The goals (no cell added, removed,
 moved or resized) pass, and so do LVS, with no short on this base, and the
 timing of B1 in both modes at every corner.
 
+What the [frozen] M1 item counts
+--------------------------------
+
+The item's 41 nets were compared with run 9c's B1 sign-off files
+(``frozen/start.def`` and ``frozen/final.def`` in its output folder) by a
+one-off script outside the repository that lists, per net and over the whole
+block, the places of the V1 vias (``VIA12``) that land on M1. The item
+counts places, not nets: 44 nets gained a V1 place of their own, but only 41
+nets own a place that the base held for no net at all, or held a place that
+no net holds in B1, and those 41 are the item's count. So a V1 via that
+stays where the base had one passes, whichever net it is on now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - V1 places
+     - on spare cells
+     - on other cells
+     - all
+   * - in B1 only
+     - 68
+     - 30
+     - 98
+   * - in the base only
+     - 51
+     - 30
+     - 81
+
+(The owner is the cell whose outline, from the kit's LEF sizes, holds the
+place.) The 51 base places on spares are the tie-low vias of the used spares'
+inputs, which the route of the B1 nets reached at other places; the 30 on
+other cells are pins of nets routed again as a whole, where the router chose
+another access point. If each changed net kept its V1 places, about 17 new
+places would be left, on the used spares' outputs, which carry no V1 via in
+the base since nothing is connected to them. The item can therefore pass only
+with a change to the base: a V1 via drawn on every spare output (and kept on
+every spare input) before tape-out, with the B1 route held to those places.
+
 Result on run 9
 ---------------
 

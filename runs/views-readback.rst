@@ -555,6 +555,35 @@ Two things matter to whoever times the block at the top:
   below the 323.2 ps middle of clk_core at ss, and port slack moves by as
   much.
 
+B1 views on run 9c's B1 edit
+----------------------------
+
+``make b1-views`` points the base's view rules at the B1 results
+(``VIEW_RESULTS``) and runs the same read-back. It was run once at commit
+ea3436a on run 9c's B1 final database, as ``make views-check
+VIEW_RESULTS=.../run9c/lopperblade_b1 -o .../lopperblade_b1/9_final.odb``
+(so that make did not rebuild the edit), at four threads, beside a detailed
+route. It passed in 14 min 56 s:
+
+.. code-block:: text
+
+   func: read alone, 39617 endpoints, 760 without any check
+   func: against the committed SDC, 0 endpoints without any check there have one here, 0 have a lower slack, the others differ by 0.00 ps at most
+   SDC ALONE PASS func
+   shift: read alone, 40021 endpoints, 1095 without any check
+   shift: against the committed SDC, 32629 endpoints without any check there have one here, 285 have a lower slack, the others differ by 0.00 ps at most
+   SDC ALONE PASS shift
+   block lopperblade: class BLOCK, 309.744 x 193.590 um, 109 pins
+   detailed route: 107 nets routed, 0 without routing, 0 violations
+   TOP FLOORPLAN PASS
+   insertion ss clk_core: 262.8 to 385.2 ps, middle 324.0 ps
+   setup ss scan_out  slack    64.4 ps, u_block/scan_out[0] to scan_out[0]
+   hold ff scan_out  slack    31.9 ps, u_block/scan_out[3] to scan_out[3]
+   TOP TIMING PASS ss / tt / ff
+   PASS
+
+The insertion range is run 8's stock tree, which run 9c and its B1 keep.
+
 What was not read or checked
 ----------------------------
 
@@ -569,7 +598,8 @@ What was not read or checked
   no ICG model without the condition was tried.
 * ``make views`` and ``make views-check`` were not run as targets on run 9.
   Each session was started by hand with make's settings, and the changed
-  recipe was seen only in ``make -n``.
+  recipe was seen only in ``make -n``. The same recipes ran as targets on
+  run 9c's B1 (above).
 * The macros' 10% derate sits inside the model and cannot be applied at the
   top.
 * The top level has no power grid. VDD and VSS reach the block by global
