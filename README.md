@@ -161,11 +161,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages into `build/lopperblade/`; `eco` plans slew and hold edits from extracted timing, draws the grid again, and routes only the changed nets |
-| `make signoff` | every stage to GDS, `signoff run` in both modes, and the project's checks; then the B1 edit on that database, its `signoff run`, its four-state check and the XOR through M1 against the base; fails at the end if any part failed |
+| `make signoff` | every stage to GDS, then three branches side by side: the base's `signoff run`; the project's clock, scan, four-state and floorplan checks with the base's views and their read-back; and B1 (the spare-cell edit on the base's final database, its `signoff run`, four-state check, XOR through M1 against the base, and its views with their read-back); fails if any branch failed (`SIGNOFF_JOBS` checks at a time in each `signoff run`) |
 | `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks |
 | `make views` | the hand-off views: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode written resolved |
 | `make views-check` | reads the views back as a top level would (tests/top/) |
-| `make b1-function b1-synth b1-layout b1-xor` | the B1 stepping: patched copy, bench, synthesis, spare-cell edit, XOR through M1 (eco/b1.mk) |
+| `make b1-function b1-synth b1-layout b1-xor b1-views` | the B1 stepping: patched copy, bench, synthesis, spare-cell edit, XOR through M1, and B1's views with their read-back (eco/b1.mk) |
 | `scripts/ir_trace.py`, `scripts/hold_cells.py` | the IR drop by layer along the worst pin's feed path, and the hold cells by the endpoint they serve |
 | `make congestion` | the global route estimate of the placed database |
 | `make picture` | the layout picture of the placed database |
