@@ -315,6 +315,12 @@ on the flow's mean, which is about 10 ps below the measured mean. The figures
 of each trial, at the tree stage and at global route, are in
 runs/clock-tree-trials.rst.
 
+Routed and extracted in run 11 (runs/route-11.rst), the tree gives clk_core
+282.5 ps at the latest sink and 60.8 ps of skew at ss (mean 265.1 ps), below
+the 315 ps that the placement estimate (every clock wire taken as M5) gave
+at global route; the difference was not traced level by level. The macros
+lead the register mean by -11 to 40 ps at ss on the routed database.
+
 Stock builder
 ~~~~~~~~~~~~~
 

@@ -178,3 +178,23 @@ where a global route finished, else the placer's routability estimate.
      - not run
      - 30,306 with the macros, at placement
      - route-10.rst
+   * - run 11
+     - 7d97d6a to global route, 46f358b route, 26cb559 after
+     - run 10 carried on by make signoff: detailed route, ECO, final, GDS, both sign-off runs, project checks, views
+     - +42.9 (sign-off)
+     - 0
+     - +1.0 (sign-off)
+     - 0
+     - router: 0; deck: 1 V1.S.2 marker; IR 2.04% / 2.29%
+     - 31,768 with the macros
+     - route-11.rst
+   * - scan reorder trial
+     - 26cb559
+     - run 10's tree stage, hold repair again with the chains by clock leaf
+     - +30.7 at the tree
+     -
+     - +9.9 at the tree
+     -
+     -
+     -
+     - scan-reorder-trial.rst

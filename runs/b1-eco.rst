@@ -13,6 +13,44 @@ a final database with the B1 netlist of ``make b1-synth`` beside it, at 4
 threads unless stated. The base databases were run 8's (``make signoff`` of
 commit 1fc561a) and run 9's (the current flow, written at 17:11).
 
+Result on run 11
+----------------
+
+Run 11's ``make signoff`` (runs/route-11.rst) ran the B1 edit on its base's
+final database in the ``signoff-b1`` branch, at commit 26cb559, 8 threads::
+
+    b1 edit: 2527 free spares in 133 clusters
+    b1 edit: 20 spare cells connected, 44 nets to route
+    eco hold: 44 changed nets, 104796 held nets as special wires, ... 0 guides kept, 96 s, peak 1048 MB
+    eco route: 0 violations, 319 s, peak 6160 MB
+    held nets compared    104874
+    held nets differing   0
+    eco compare: 0 held nets differ, 0 missing
+
+The B1 sign-off (``-j 5 --record``, beside the base's; its deck alone took 4,671 s) gives::
+
+    SIGNOFF FAIL lopperblade-b1 (not signed off): 26 passed; failed: drc; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Equivalence with the patched RTL, the goals (0 cells added, removed, moved
+or resized; 44 nets routed again), placement, base layers, pins, outline,
+LVS, IR (2.04% and 2.29%), and timing in both modes at every corner (setup
++41.7 ps, hold +1.0 ps) pass. The deck's one failure is the base's V1.S.2
+marker at (209.09, 162.44) um, which B1 keeps. The [frozen] M1 item is open
+on its pending row: 43 nets, with 105 V1 via places that the base does not
+hold (72 on spare cells, 33 on other cells) and 86 that B1 drops (53 of them
+the used spares' tie vias), counted as for run 9c below. The lock check is
+N/A in the clone (no locked files beside it). The ``--record`` run wrote
+runs/signoff.csv's first lopperblade-b1 rows.
+
+The XOR through M1 against run 11's base GDS (``make b1-xor``)::
+
+    DIFF 19/0 M1: 44 polygons, 0.008455 um2, base 3199222 shapes 0 texts, revision 3199241 shapes 0 texts, first at (174.0960, 67.5450) um
+    XOR FAIL: 1 of 19 layers through M1 differ or are empty
+
+As on run 9c, the difference is M1 alone, and the front-end layers and V0
+are equal. On run 9c the polygons were V1 pads past the ends of pins; on run
+11 they were not traced one by one.
+
 Result on run 9c
 ----------------
 

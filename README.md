@@ -8,26 +8,30 @@ frame back by bilinear resampling, and accumulates multi-tau intensity
 correlations for every pixel. It is one flat ASAP7 block at 1.024 GHz with 12
 SRAM macros at the chosen six lag channels. The ASIC places four copies.
 
-![run 9c, routed: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-9c.png)
+![run 11, routed: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-11.png)
 
 ## Status
 
-Run 9c is signed off. It is run 8's routed database (a clean
-checkout of commit 1fc561a through detailed route) taken through the stages
-that follow it with the scripts of commit 7d97d6a. These are the ECO plan from
-extracted timing, the ECO edit with the power grid drawn again under the grid
-of commit 1bacec5, the held-wire route of the changed nets, the final stage
-and the GDS (runs/route-9c.rst). Its clock tree is still run 8's stock tree.
-Its second `signoff run` (commit 3e2e849, after the IR pending rows were
-removed) gives **SIGNOFF PASS**, 28 checks passed, and the project's scan
-shift, four-state and floorplan checks pass. The project's own clock tree
-check fails on that stock tree (insertion and skew, below).
+Run 11 is the head's build: `make signoff` in one clone, whose stages through
+global route were built at commit 7d97d6a (run 10) and whose inputs have not
+changed since, detailed route at 46f358b, and everything after at 26cb559
+(runs/route-11.rst). It is the first routed build of the designed clock tree
+and of the grid on the macros' own pin rows. Its base `signoff run` gives
+**SIGNOFF FAIL** on one check: the DRC deck finds one V1.S.2 marker (V1
+corner-to-corner spacing) at a clock net's via, which the router placed and
+the kit's LEF does not describe. The other 26 checks pass, with setup
++42.9 ps, hold +1.0 ps, IR drop 2.04% and 2.29%. The lock check was N/A in
+the clone, which has no locked files beside it; `signoff lock` in the
+checkout passes. The project's clock, scan shift, four-state and floorplan
+checks and the views' read-back all pass. The clock trees meet 350 ps of
+insertion and 80 ps of skew at every corner in both modes (282.5 ps and
+60.8 ps at ss).
+The marker stands in signoff/pending with its fix, an ECO step that routes
+that net again.
 
-A clean `make signoff` at the head has not finished. Run 10 (commit 7d97d6a,
-the designed clock tree and the new grid from synthesis on) reached global
-route with no overflow and its clock check passing at every corner on the
-placement estimate, and the kernel ended its detailed route for want of
-memory while we ran other jobs beside it (runs/route-10.rst).
+Run 9c, run 8's routed database taken through the ECO stages of commit
+7d97d6a with the stock clock tree, remains the last base to give SIGNOFF PASS
+(28 checks, runs/route-9c.rst); its own clock check fails.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
@@ -46,92 +50,98 @@ Closed:
 * Testbench, coverage and mutants: bench 16 of 16, coverage 100% of lines
   and branches, mutants 30 of 30 in the first draw. The result FIFO survivor
   is caught by a slow fabric pass of the backpressure run (runs/mutants.rst).
-* Static IR drop: 2.03% on VDD and 2.26% on VSS in run 9c's sign-off (limit
-  3%), from 8.45% and 10.29% in run 8. Over a macro each M8 strap runs on its
-  own net's M4 pin row, so no macro stack is left out (runs/route-9c.rst,
-  runs/ir-9.rst for the trace by layer).
-* DRC: the macro grid's stacks meet M5.W.3 and M7.W.2, and run 9c's deck
-  finds no class beyond a stock block's (on the 124 windows it samples).
-* Hold and slew: 46 hold cells and one slew buffer from the ECO stage, and
-  sign-off passes hold and slew at every corner in both modes (worst hold
-  +4.1 ps at ff in the flow's extracted timing).
+* Clock trees by design: the trunk tree (`CLOCK_TREE=trunk`) routed and
+  extracted in run 11 gives clk_core 282.5 / 232.1 / 208.5 ps insertion and
+  60.8 / 54.7 / 53.8 ps skew at ss / tt / ff, both modes, macro clock pins
+  included (`make clock-check`, runs/route-11.rst).
+* Static IR drop: 2.04% on VDD and 2.29% on VSS in run 11's sign-off (limit
+  3%). Over a macro each M8 strap runs on its own net's M4 pin row
+  (runs/route-9c.rst, runs/ir-9.rst for the trace by layer).
+* Hold and slew: the ECO stage adds 19 hold cells and one slew buffer in run
+  11, and sign-off passes hold (+1.0 ps at ff) and slew at every corner in
+  both modes. The hold margins (10 ps at the tree and global route, 4 ps in
+  the ECO) are set from the measured difference between the global route
+  estimate and extraction (runs/route-11.rst).
 * ECO on the routed database: only the changed nets are routed, with every
-  other wire held; in run 9c, 92 nets routed to no violation in 13 minutes
-  at 4 threads and 104,957 held nets unchanged (runs/eco-route.rst,
-  runs/route-9c.rst).
-* Project checks on run 9c's final database: scan shift through 8 chains of
+  other wire held; in run 11, 40 nets in 292 s at 8 threads, 104,859 held
+  nets unchanged (runs/eco-route.rst, runs/route-11.rst).
+* Project checks on run 11's final database: scan shift through 8 chains of
   18,758 flops, four-state, and the floorplan, scan, spare and SLVT check (9
   of 9) pass.
-* Hand-off views: the SDC of each mode is written resolved and, read alone,
-  leaves no endpoint unconstrained in either mode (the shift SDC holds
-  ``scan_en`` on the scan flops' SE pins, since the kit's clock-gate model
-  drops its clock arc under a constant SE). The views of run 9, written again
-  from its final database, were read back by a small top level in OpenROAD
-  and OpenSTA (runs/views-readback.rst).
+* Hand-off views, built by make for both revisions and read back by a small
+  top level in OpenROAD and OpenSTA (`make views-check`, `make b1-views`),
+  pass on run 11's base and on run 9c's B1 (runs/views-readback.rst).
 * Spare-cell maps for the base (doc/spare_cells.csv) and for B1
-  (doc/spare_cells_b1.csv, 20 of 2,660 spares used, from run 9c's B1 edit).
-* `make ci` passes on a clean clone with an empty HOME (commit 0186e04 in
-  19 min 54 s, beside the B1 sign-off).
+  (doc/spare_cells_b1.csv, 20 of 2,660 spares used, from run 11's B1 edit).
+* `make ci` passes on a clean clone with an empty HOME (commit ea3436a in
+  17 min 47 s, beside run 11's detailed route).
 
 Open:
 
-* Clock trees: run 9c keeps run 8's stock tree, 394.9 ps insertion and
-  113.6 ps skew at ss, 90.4 ps skew at tt (signoff/pending, `make
-  clock-check`). The designed trunk tree (`CLOCK_TREE=trunk`, the default)
-  gave 315.4 ps and 59.7 ps at ss in run 10 at global route, from the
-  placement estimate; it has not been routed.
-* A clean `make signoff` at the head: run 10 stopped in detailed route
-  (memory). It resumes from its global-routed database.
-* Tree-stage hold cells: 74% of run 8's 7,010 are on scan SI paths
-  (scripts/hold_cells.py), and run 10's tree stage added 6,755; the chains
-  are not yet reordered after the tree.
-* B1 stepping on run 9c's base: the spare-cell edit connects 20 spares and
-  routes 44 nets to no violation with 105,024 held nets unchanged, and no
-  cell is added, removed, moved or resized. Its `signoff run` gives SIGNOFF FAIL, 28 checks passed, on the [frozen] M1 item and on the record check, since runs/signoff.csv holds no B1 row yet (one `--record` run is still to be made). Its M1 differs from
-  the base: the XOR through M1 finds 50 polygons (0.0097 um2), V1 pads that
-  reach past the end of a pin on the used spares and on nets routed again as
-  a whole, and the [frozen] M1 item fails on 41 nets (signoff/pending,
-  runs/b1-eco.rst). Views are not yet written for B1.
-* Release 1.0 is not declared, since B1 is not signed off and a clean
-  `make signoff` at the head has not finished.
+* DRC: one V1.S.2 marker in run 11 (signoff/pending). The fix, an ECO step
+  that routes the clock tap net again with that via's place blocked, is not
+  written. The deck runs on 124 of the die's 620 windows.
+* The ECO plan of run 11 timed the tree's 383 trunk and leaf nets without
+  parasitics: each carries its driver's name, and OpenSTA read the SPEF
+  nodes of those nets as pins of the instance (1,001 warnings). The final
+  stage renames them, so the final timing and sign-off are right, but the
+  names should be given at the tree stage and the extraction should fail on
+  such warnings; neither is done yet.
+* Tree-stage hold cells: 6,755 in run 10's tree stage, 76% on scan SI paths.
+  Reordering the chains by clock leaf after the tree leaves 1,895 in a trial
+  (runs/scan-reorder-trial.rst); it is not yet in the tree stage.
+* B1 stepping on run 11's base: the spare-cell edit connects 20 spares and
+  routes 44 nets to no violation with 104,874 held nets unchanged, and no
+  cell is added, removed, moved or resized. Its `signoff run` gives SIGNOFF
+  FAIL, 26 checks passed: the deck fails on the base's V1.S.2 marker, and
+  the [frozen] M1 item is open (43 nets; every ASAP7 pin is on M1 and the
+  base draws no V1 via on a spare's output, so a change to the base is
+  needed, signoff/pending, runs/b1-eco.rst). The XOR through M1 finds 44 polygons (0.0085 um2) on M1 alone (on run 9c, V1 pads past the ends of pins); the front end and V0 are equal.
+* Release 1.0 is not declared: neither revision gives SIGNOFF PASS at the
+  head.
 * Of the review findings, R4, R11 and parts of R5, R8 and D3 have not been
   shown failing without their fix (doc/design_review.rst).
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 9c sign-off |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 9c sign-off |
-| setup at SS | slack at least 0 | +41.8 ps, both modes at every corner (sign-off) | run 9c |
-| hold at SS, TT, FF | slack at least 0 | +4.1 ps worst (sign-off passes in both modes) | run 9c |
-| hold buffers | as few as the tree allows | 7,010 at the tree, 465 at global route, 46 in the ECO | runs 8 and 9c |
-| insertion delay | at most 350 ps | 394.9 ps at ss, 304.9 at tt, 257.4 at ff, both modes (extracted); trunk tree 315.4 ps at ss at global route (estimate) | run 9c, `make clock-check`; run 10 |
-| skew | at most 80 ps | 113.6 ps at ss, 90.4 at tt, 78.9 at ff, both modes (extracted); trunk tree 59.7 ps at ss at global route (estimate) | run 9c, `make clock-check`; run 10 |
-| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um core (1.600:1), 54.0%, die 59,963 um2 | run 9c, scripts/check_floorplan.py |
-| global route | no overflow on M2 to M7 | 0 overflow, 15.8% usage (run 8); 0, 15.66% (run 10) | runs 8 and 10 |
-| detailed route | no violation | 0 (run 8), 0 after the ECO route | runs 8 and 9c |
-| static IR drop | at most 3% per rail | 2.03% VDD, 2.26% VSS | run 9c sign-off |
-| DRC | no class beyond a stock block's | no class beyond a stock block's (deck on 124 of 620 windows) | run 9c sign-off |
-| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 9c sign-off |
-| SLVT share | at most 32% of cells | 1.5% of 106,359 cells | run 9c, scripts/check_floorplan.py |
-| spare cells | at least 2%, within 30 um | 2.50% of 106,359 instances, 17.4 um | run 9c, scripts/check_floorplan.py |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 9c |
-| power | (reported) | 94.3 mW | run 9c sign-off |
-| cells | about 52,000 (plan estimate) | 98,427 at synthesis, corrected in doc/physical.rst | run 9c sign-off |
+Figures from run 11 (commit 26cb559, runs/route-11.rst) unless the row says
+otherwise.
 
-B1 (run 9c's B1 edit, `signoff run signoff/lopperblade_b1.toml`):
+| target | requirement | measured | source |
+|---|---|---|---|
+| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 11 sign-off |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 11 sign-off |
+| setup at SS | slack at least 0 | +42.9 ps (ss, func); every corner and mode passes | run 11 sign-off |
+| hold at SS, TT, FF | slack at least 0 | +11.5 / +10.3 / +1.0 ps at ss / tt / ff, both modes | run 11 sign-off |
+| hold buffers | as few as the tree allows | 6,755 at the tree, 560 at global route, 19 in the ECO; 1,895 at the tree with the chains by clock leaf (trial) | runs 10 and 11, scan reorder trial |
+| insertion delay | at most 350 ps | clk_core 282.5 / 232.1 / 208.5 ps at ss / tt / ff, both modes (extracted) | run 11, `make clock-check` |
+| skew | at most 80 ps | clk_core 60.8 / 54.7 / 53.8 ps; clk_fabric 12.3 / 12.2 / 12.6 ps | run 11, `make clock-check` |
+| outline | 1.6:1, 54% utilization | 305.4 x 190.9 um core (1.600:1), 54.5%, die 59,963 um2 | run 11, scripts/check_floorplan.py |
+| global route | no overflow on M2 to M7 | 0 overflow, 15.66% usage | run 10's global route, which run 11 carries on |
+| detailed route | no violation | 0; 0 after the ECO route | run 11 |
+| static IR drop | at most 3% per rail | 2.04% VDD, 2.29% VSS | run 11 sign-off |
+| DRC | no class beyond a stock block's | 1 V1.S.2 marker (deck on 124 of 620 windows) | run 11 sign-off |
+| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 11 sign-off |
+| SLVT share | at most 32% of cells | 1.2% of 105,729 cells | run 11, scripts/check_floorplan.py |
+| spare cells | at least 2%, within 30 um | 2.52% of 105,729 instances, 18.3 um | run 11, scripts/check_floorplan.py |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 11 |
+| power | (reported) | 100.2 mW | run 11 sign-off |
+| cells | about 52,000 (plan estimate) | 98,427 at synthesis, corrected in doc/physical.rst | run 11 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (drc), 26 passed; lock N/A in the run's clone, `signoff lock` passes in the checkout | run 11 |
+
+B1 (run 11's B1 edit in the same make signoff, `signoff run signoff/lopperblade_b1.toml`):
 
 | target | requirement | measured |
 |---|---|---|
 | equivalence with the B1 RTL | proved | passes |
-| cells added, removed, moved, resized | none | 0, 0, 0, 0 |
+| cells added, removed, moved, resized | none | 0, 0, 0, 0 (44 nets routed again) |
 | placement, base layers, pins, outline | as the base | 0 changes each |
-| layers through M1 | as the base | 41 nets with new V1 vias; XOR: 50 polygons, 0.0097 um2 |
-| setup and hold | slack at least 0 | pass (sign-off slack, 42 of 42 items) |
-| static IR drop | at most 3% per rail | passes |
+| layers through M1 | as the base | 43 nets own V1 via places that differ (open); XOR: 44 polygons on M1, 0.0085 um2 |
+| setup and hold | slack at least 0 | +41.7 ps, +1.0 ps |
+| static IR drop | at most 3% per rail | 2.04%, 2.29% |
+| DRC | no class beyond a stock block's | the base's 1 V1.S.2 marker |
 | LVS | clean | passes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (frozen M1, record), 28 passed |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (drc), open: frozen; 26 passed |
 
 ## Layout of the repository
 
