@@ -14,7 +14,9 @@ of the head builds. In the same clone:
 * from 05:03, commit 26cb559: ``make signoff THREADS=8 SIGNOFF_JOBS=5
   SIGNOFF_ARGS=--record``, which found every stage through detailed route up
   to date and ran the ECO stages, the final stage, the GDS and the three
-  sign-off branches.
+  sign-off branches. It ended after 145 min 52 s with ``SIGNOFF BRANCHES
+  FAILED: signoff-base signoff-b1`` (both on the deck's marker below, B1
+  also on its XOR); the checks branch passed.
 
 Stages
 ------

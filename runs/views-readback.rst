@@ -584,6 +584,13 @@ route. It passed in 14 min 56 s:
 
 The insertion range is run 8's stock tree, which run 9c and its B1 keep.
 
+In run 11's ``make signoff`` (commit 26cb559) the same read-back ran on the
+base's views (``signoff-checks`` branch) and on B1's (``make b1-views`` in
+the ``signoff-b1`` branch), and both passed: SDC ALONE PASS in both modes,
+TOP FLOORPLAN PASS, TOP TIMING PASS at ss, tt and ff. B1's model gives
+clk_core 203.5 to 272.8 ps at ss, the base's 203.4 to 272.7 ps
+(runs/route-11.rst).
+
 What was not read or checked
 ----------------------------
 

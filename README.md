@@ -70,7 +70,8 @@ Closed:
   of 9) pass.
 * Hand-off views, built by make for both revisions and read back by a small
   top level in OpenROAD and OpenSTA (`make views-check`, `make b1-views`),
-  pass on run 11's base and on run 9c's B1 (runs/views-readback.rst).
+  pass on run 11's base and B1, both in run 11's make signoff, and on run 9c's
+  B1 (runs/views-readback.rst).
 * Spare-cell maps for the base (doc/spare_cells.csv) and for B1
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used, from run 11's B1 edit).
 * `make ci` passes on a clean clone with an empty HOME (commit ea3436a in
