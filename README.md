@@ -25,9 +25,10 @@ the clone, which has no locked files beside it; `signoff lock` in the
 checkout passes. The project's clock, scan shift, four-state and floorplan
 checks and the views' read-back all pass. The clock trees meet 350 ps of
 insertion and 80 ps of skew at every corner in both modes (282.5 ps and
-60.8 ps at ss).
-The marker stands in signoff/pending with its fix, an ECO step that routes
-that net again.
+60.8 ps at ss). The marker stands in signoff/pending; the planned fix, an
+ECO step that routes that net again, is not written. B1 on this base gives
+SIGNOFF FAIL on the same marker, with its [frozen] M1 item open. Commits
+after 26cb559 change only records, documents and signoff/pending.
 
 Run 9c, run 8's routed database taken through the ECO stages of commit
 7d97d6a with the stock clock tree, remains the last base to give SIGNOFF PASS
@@ -60,8 +61,8 @@ Closed:
 * Hold and slew: the ECO stage adds 19 hold cells and one slew buffer in run
   11, and sign-off passes hold (+1.0 ps at ff) and slew at every corner in
   both modes. The hold margins (10 ps at the tree and global route, 4 ps in
-  the ECO) are set from the measured difference between the global route
-  estimate and extraction (runs/route-11.rst).
+  the ECO) are kept after measuring the difference between the global route
+  estimate and extraction on every endpoint (runs/route-11.rst).
 * ECO on the routed database: only the changed nets are routed, with every
   other wire held; in run 11, 40 nets in 292 s at 8 threads, 104,859 held
   nets unchanged (runs/eco-route.rst, runs/route-11.rst).
