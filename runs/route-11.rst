@@ -142,15 +142,20 @@ locked files, gives ``LOCK PASS``)::
     SIGNOFF FAIL lopperblade (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Every check but the deck passes. The one marker is a sliver of 4 x 28 nm at
-(209.084 to 209.088, 162.427 to 162.455) um against the V1 via of the clock
-tap net ``clk_core_root8351_trunk_1_1_2_1_tap1`` at (209.097, 162.459) um,
-which detailed route placed (the net is not among the ECO's 40). No other V1
-of a routed net lies within 0.2 um in the final DEF, so the shape that the
-deck pairs it with was not found. The kit's LEF carries no corner-to-corner
-V1 rule, so the router does not see it. The row
-``lopperblade:drc:rule/V1.S.2`` in signoff/pending holds it, with the fix
-still to be written: an ECO step that routes that net again with that via's
-place blocked, then the deck on the same windows. Figures from ``report.json``: setup +42.9 ps (ss, func),
+(209.084 to 209.088, 162.427 to 162.455) um between the V1 via of the clock
+tap net ``clk_core_root8351_trunk_1_1_2_1_tap1`` at (209.088 to 209.106,
+162.450 to 162.468), which detailed route placed (the net is not among the
+ECO's 40), and a V1 drawn inside an ICGx8DC gate copy at (209.066 to 209.084,
+162.414 to 162.432), 18 nm corner to corner. The shapes were read from the
+final GDS with KLayout by a one-off script outside the repository. The
+cell's LEF gives its V1 only as an obstruction and the kit's LEF has no
+corner rule, so the router does not see the rule. The same script, over the
+whole die and without the deck's M2 end-cap condition, finds 394 router V1
+vias within 23 nm of a V1 inside a cell (mostly SDFHx1 and ICG cells), so
+the 496 windows that the deck did not sample may hold more markers. The
+row ``lopperblade:drc:rule/V1.S.2`` in signoff/pending holds the marker;
+the fix, an ECO step that finds such vias and routes their nets again with
+the places blocked, is not written. Figures from ``report.json``: setup +42.9 ps (ss, func),
 hold +11.5 / +10.3 / +1.0 ps at ss / tt / ff, IR drop 2.04% on VDD (14.3 mV
 at ``u_ingest.u_buffer_a``) and 2.29% on VSS (16.0 mV at
 ``u_registration.u_reference``), power 100.2 mW, 636,065 um of wire and

@@ -80,9 +80,13 @@ Closed:
 
 Open:
 
-* DRC: one V1.S.2 marker in run 11 (signoff/pending). The fix, an ECO step
-  that routes the clock tap net again with that via's place blocked, is not
-  written. The deck runs on 124 of the die's 620 windows.
+* DRC: one V1.S.2 marker in run 11 (signoff/pending): a router V1 via 18 nm
+  corner to corner from a V1 drawn inside an ICGx8DC cell, which the LEF
+  gives only as an obstruction. The deck runs on 124 of the die's 620
+  windows, and a scan of the GDS without the deck's end-cap condition finds
+  394 router vias within 23 nm of a cell's own V1, so there may be more. The
+  fix, an ECO step that routes such nets again with the places blocked, is
+  not written.
 * The ECO plan of run 11 timed the tree's 383 trunk and leaf nets without
   parasitics: each carries its driver's name, and OpenSTA read the SPEF
   nodes of those nets as pins of the instance (1,001 warnings). The final
