@@ -49,8 +49,9 @@ Closed:
   its causes in runs/synthesis-size.rst and the outline derived from it in
   doc/physical.rst.
 * Testbench, coverage and mutants: bench 16 of 16, coverage 100% of lines
-  and branches, mutants 30 of 30 in the first draw. The result FIFO survivor
-  is caught by a slow fabric pass of the backpressure run (runs/mutants.rst).
+  and branches, mutants 30 of 30 in the first draw and 19 of 20 in the
+  control draw. The result FIFO survivor is caught by a slow fabric pass of
+  the backpressure run (runs/mutants.rst).
 * Clock trees by design: the trunk tree (`CLOCK_TREE=trunk`) routed and
   extracted in run 11 gives clk_core 282.5 / 232.1 / 208.5 ps insertion and
   60.8 / 54.7 / 53.8 ps skew at ss / tt / ff, both modes, macro clock pins
@@ -105,6 +106,10 @@ Open:
   needed, signoff/pending, runs/b1-eco.rst). The XOR through M1 finds 44 polygons (0.0085 um2) on M1 alone (on run 9c, V1 pads past the ends of pins); the front end and V0 are equal.
 * Release 1.0 is not declared: neither revision gives SIGNOFF PASS at the
   head.
+* Mutant 102 of the control draw (``readout_sequencer``, ``~cut`` stuck at
+  1 in ``count_due``) survives in every run, run 11's included. runs/mutants.rst
+  argues that the FIFO reset blocks its extra count request; no test or
+  proof shows that it is equivalent.
 * Of the review findings, R4, R11 and parts of R5, R8 and D3 have not been
   shown failing without their fix (doc/design_review.rst).
 
