@@ -76,8 +76,8 @@ Closed:
   B1 (runs/views-readback.rst).
 * Spare-cell maps for the base (doc/spare_cells.csv) and for B1
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used, from run 11's B1 edit).
-* `make ci` passes on a clean clone with an empty HOME (commit ea3436a in
-  17 min 47 s, beside run 11's detailed route).
+* `make ci` passes on a clean clone with an empty HOME (commit c1ef7d8 in
+  20 min 58 s; ea3436a in 17 min 47 s beside run 11's detailed route).
 
 Open:
 
