@@ -136,9 +136,9 @@ $(RESULTS)/5_dpl.odb: $(STAMPS)/detail_place.sha256
 
 # CLOCK TREES
 $(STAMPS)/clock_tree.sha256: $(RESULTS)/5_dpl.odb FORCE
-	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/macro_clock.tcl flow/gate_clone.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/clock_tree.tcl $(SDC_FILES),$(THREADS) $(CLOCK_TREE) $(MACRO_CLOCK_LEAD) $(CLOCK_GATE_COPY_SINKS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
+	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/macro_clock.tcl flow/gate_clone.tcl flow/clock_balance.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/clock_tree.tcl $(RESULTS)/scan_chains.tsv $(SDC_FILES),$(THREADS) $(CLOCK_TREE) $(MACRO_CLOCK_LEAD) $(CLOCK_GATE_COPY_SINKS) $(HOLD_MARGIN) $(LIBERTY_FILES_TT) $(LIBERTY_FILES_FF))
 
-$(RESULTS)/6_cts.odb: $(STAMPS)/clock_tree.sha256
+$(RESULTS)/6_cts.odb $(RESULTS)/6_scan_chains.tsv &: $(STAMPS)/clock_tree.sha256
 	$(call OPENROAD_SCRIPT,clock_tree)
 
 # GLOBAL ROUTE AND REPAIR
@@ -304,7 +304,7 @@ clock-check:
 
 # SCAN SHIFT SIMULATION
 SCAN_NETLIST ?= $(RESULTS)/9_final.v
-SCAN_CHAINS ?= $(RESULTS)/scan_chains.tsv
+SCAN_CHAINS ?= $(RESULTS)/6_scan_chains.tsv
 
 .PHONY: scan-shift
 

@@ -5,6 +5,7 @@ source [file dirname [info script]]/macro_clock.tcl
 source [file dirname [info script]]/gate_clone.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/clock_trunk.tcl
+source [file dirname [info script]]/scan_reorder.tcl
 read_db $::env(RESULTS)/5_dpl.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 # Clock nets are routed on M5 and above, and the tree builder sizes the tree from these values.
@@ -176,6 +177,16 @@ foreach corner {ss tt ff} {
 }
 utl::teeFileEnd
 
+# SCAN CHAIN ORDER
+# Before the hold repair, each chain is reordered by clock leaf (flow/scan_reorder.tcl), so
+# that a shift path crosses from one leaf net to another once for each leaf of the chain and
+# not wherever the placement bands of the stitch happened to change leaf. The stitch's table
+# stays as it was; the reordered one is this stage's and the scan shift check reads it.
+file copy -force $::env(RESULTS)/scan_chains.tsv $::env(RESULTS)/6_scan_chains.tsv
+lassign [reorder_scan_chains $::env(RESULTS)/6_scan_chains.tsv] crossings_before crossings_after
+puts "scan chains reordered by clock leaf: $crossings_before leaf crossings before, $crossings_after after"
+estimate_parasitics -placement
+
 # REPAIR
 set hold_buffers [repair_corners]
 global_connect
@@ -186,4 +197,4 @@ estimate_parasitics -placement
 write_db $::env(RESULTS)/6_cts.odb
 
 # REPORTS
-report_corners cts [list "hold repair added $hold_buffers instances"]
+report_corners cts [list "scan chain leaf crossings $crossings_before before the reorder, $crossings_after after" "hold repair added $hold_buffers instances"]
