@@ -42,7 +42,11 @@ Two survivors were left after these cases:
   caught it since the slow pass of ``backpressure`` was added (last section).
 * ``readout_sequencer`` ``~cut`` stuck at 1. The extra count request after a
   cut is blocked by the FIFO reset, which lasts the whole reset, and the next
-  readout reloads the section count before any count word.
+  readout reloads the section count before any count word. A k-induction
+  proof at the outputs of ``packet_unit`` (``scripts/mutant_proof.py``,
+  runs/mutant-102.rst) shows it equivalent under the interface's minimum
+  reset length. A fabric reset pulse that spans no core clock edge shows it,
+  so only an illegal reset can catch it.
 
 Coverage with the same cases (``--only coverage``): 100% of lines (1,262) and
 of branches (544). Before the extra ``reset_sweep`` points it was 99.76% and
