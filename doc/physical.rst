@@ -315,12 +315,12 @@ on the flow's mean, which is about 10 ps below the measured mean. The figures
 of each trial, at the tree stage and at global route, are in
 runs/clock-tree-trials.rst.
 
-Routed and extracted in run 12 (runs/route-12.rst, as in run 11), the tree
-gives clk_core 282.5 ps at the latest sink and 60.8 ps of skew at ss (mean
-265.0 ps), below
+Routed and extracted in run 13 (runs/route-13.rst), the tree
+gives clk_core 285.2 ps at the latest sink and 63.0 ps of skew at ss (mean
+265.6 ps), below
 the 315 ps that the placement estimate (every clock wire taken as M5) gave
 at global route; the difference was not traced level by level. The macros
-lead the register mean by -8 to 43 ps at ss on the final database.
+lead the register mean by -7 to 43 ps at ss on the final database.
 
 Stock builder
 ~~~~~~~~~~~~~
@@ -451,8 +451,8 @@ therefore ends with a V1 guard. It reads the cells' V1 from the kit's cell
 layouts, finds each router V1 closer than 23 nm corner to corner (18 nm on
 facing edges) to one of them, and routes those nets again with V1 blockages
 around the cell shapes nearby, with every other wire held. In run 12 it
-found three clock tap vias, routed their nets once more, and found none
-after (runs/route-12.rst).
+found three clock tap vias and in run 13 two, routed their nets once more,
+and found none after (runs/route-12.rst, runs/route-13.rst).
 
 Nets that carry their driver's instance name, as the trunk's buffers and taps
 do, take the suffix ``_net`` when the ECO stages read the routed database.
@@ -468,6 +468,17 @@ stitched by location after global placement. SDFH has only a QN output, so
 chains invert. No chain ends on a synchronizer's first stage. The reset
 synchronizers use asynchronous-reset flops and stay off the chains.
 
+The stitch's bands of placement do not follow the clock tree, so most shift
+paths would run from one leaf net of the tree to another, and the tree's skew
+then falls on a path with no logic. The tree stage therefore reorders each
+chain by clock leaf before its hold repair (``flow/scan_reorder.tcl``). The
+flops of one leaf follow each other, the leaves follow each other by the mean
+old position of their flops, and each chain keeps its flops, its first scan
+input and its last flop. The stage writes the new order to
+``$(RESULTS)/6_scan_chains.tsv``. On the head's tree this takes the leaf
+crossings from 11,892 to 1,326 and the tree stage's hold cells from 6,755 to
+1,897 (runs 10 and 13).
+
 Spare cells are at least 2% of instances, including clocked scan flops on the
 ``clk_core`` chains. They stand in clusters of about 20 cells on a grid of at
 most 30 um pitch over the logic and the macro channels, so that no cell is
@@ -482,7 +493,7 @@ Scan shift simulation
 ``make scan-shift`` shifts a known pattern through every scan chain of a
 gate-level netlist in Icarus Verilog. It reads ``SCAN_NETLIST``, by default
 ``$(RESULTS)/9_final.v``, and the chain table ``SCAN_CHAINS`` that
-``flow/scan_stitch.tcl`` writes, by default ``$(RESULTS)/scan_chains.tsv``.
+the tree stage writes, by default ``$(RESULTS)/6_scan_chains.tsv``.
 It works in ``$(RESULTS)/scan_shift/`` and ends with a ``SCAN SHIFT PASS`` or
 ``SCAN SHIFT FAIL`` line, and its exit code follows that line.
 

@@ -198,6 +198,16 @@ where a global route finished, else the placer's routability estimate.
      - router: 0; deck: 0 beyond stock classes; IR 2.04% / 2.29%; base SIGNOFF PASS
      - 31,767 with the macros
      - route-12.rst
+   * - run 13
+     - eba8fee (10e0b9c for the second sign-off run)
+     - clean clone to GDS by make signoff, chains reordered by clock leaf in the tree stage; base sign-off again after the [[retimed]] list
+     - +41.6 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - router: 0; deck: 0 beyond stock classes; IR 2.04% / 2.29%; base SIGNOFF PASS
+     - 31,020 with the macros
+     - route-13.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf

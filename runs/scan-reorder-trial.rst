@@ -76,12 +76,12 @@ check on the new chain table::
 
     SCAN SHIFT PASS: 8 chains of lopperblade, 18758 flops, 19412 bits out, 8 state snapshots per clock (223 s, 15 s of it to parse and compile)
 
-Not done
---------
+In the tree stage
+-----------------
 
-The reorder is not yet in the tree stage (flow/clock_tree.tcl), so no run
-has routed it: a change there reruns every stage from the tree on, and run
-11, which was already routing with the tree of commit 7d97d6a, would no
-longer be the head's run. The trial's estimate is from placement; the
-setup loss and the slew buffers have not been traced to their paths, and
-the global route stage's hold cells after the reorder were not measured.
+Since commit eba8fee the tree stage reorders the chains before its hold
+repair (flow/clock_tree.tcl) and writes ``6_scan_chains.tsv``, which the scan
+shift check reads. Run 13 (runs/route-13.rst) is the first run with it: the
+leaf crossings fell from 11,892 to 1,326, as in the trial, and the stage added
+1,897 hold cells and global route 123 (run 10: 6,755 and 560). The trial's
+setup loss and slew buffers were not traced to their paths.

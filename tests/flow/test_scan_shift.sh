@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:-build/lopperblade/9_final.v}
-chains=${2:-build/lopperblade/scan_chains.tsv}
+chains=${2:-build/lopperblade/6_scan_chains.tsv}
 for input in "$netlist" "$chains"; do
     if [ ! -f "$input" ]; then
         echo "test_scan_shift: $input does not exist" >&2
