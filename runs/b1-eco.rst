@@ -330,6 +330,68 @@ would leave the 19 spare outputs, which have no V1 in the base, to gain one. A
 base that draws a V1 and an M2 stub on every spare pin, inputs and outputs,
 would let B1 change M2 and above only; that needs a new base layout.
 
+A fourth probe: stubs drawn in the base
+---------------------------------------
+
+The fourth probe changes the base as well, on a copy of run 13's final
+database, with the scripts in eco/stub_probe (not part of make; its README
+gives the order), at 4 threads:
+
+* **Base prewire.** Every free spare output takes a V1 and a short M2 stub
+  on a net of its own (``<instance>_<pin>``, dont_touch, one pin), and the
+  tie-low nets of the used clusters (60, 61 and 84) are taken up, each tie
+  pin takes a stub that is legal as a net of its own, and the tie nets are
+  routed again from those stubs (0 violations, 75 s, 0 held nets changed).
+  2,256 of the 2,261 spare outputs got a legal stub (five M2 conflicts with
+  routed wires); on the placed database, before routing, all 2,261 would.
+  ``signoff run --only structure,equiv`` passes on the prewired base.
+* **B1 route from the stubs.** The unchanged B1 edit connected the same 20
+  spares and 44 nets, with the used outputs' stub nets renamed to their B1
+  nets. Each pin of a changed net became the M2 stub of its base V1 in a
+  generated master (213 of 232 pins; 19 reach M2 in the cell), and the
+  scratch route of flow/eco_route.tcl's kind converged::
+
+      Number of violations = 87 / 7 / 2 / 0
+      stub route: 0 violations, 211 s, peak 5083 MB
+      eco compare: 0 held nets differ, 0 missing
+
+  The router drew no V1. After the splice there are 304,392 V1 places in
+  both the prewired base and B1, none added and none dropped, no open net,
+  and the V1 guard finds none too close.
+* **XOR through M1** of the B1 GDS against the prewired base's GDS::
+
+      XOR PASS: 19 layers through M1 equal
+
+* **Sign-off.** ``signoff run signoff/lopperblade_b1.toml -D
+  build=<probe build> --only frozen,goals,equiv -j 2`` (4 min 8 s), with the
+  prewired base as the base::
+
+      PASS  equiv        6 of 6 items passed, 111 s
+      FAIL  frozen       8 of 9 items passed, 245 s
+              fail pending/layer/M1: nothing fails under the pending row lopperblade-b1:frozen:layer/M1: remove the row
+
+  Every [frozen] item passes, layer/M1 with 0 changes, and the one failure
+  is the pending row that no longer has a miss under it. The goals check
+  passes the four cell goals (0 added, removed, moved, resized; 63 nets
+  routed again, the tie nets included) and errs on the bench and area
+  figures, which this selection does not measure. LVS, DRC, timing and the
+  rest of the B1 sign-off were not run on the probe.
+
+With the spare outputs' stubs alone and the base's tie routes kept, the
+route stopped on ``DRT-0073`` (no access point) for the B2 pins of two AO22
+spares: the tie routes put the V1 of pins A2, B2 and B1 on one M2 track 54
+nm apart, which leaves 26 nm between their pads where M2 asks for 31 nm, so
+those pins cannot move to different nets with their vias kept. The base must
+therefore draw the tie pins' stubs legal as separate nets too.
+
+Taking up and routing again the tie nets of all 133 clusters did not finish.
+One route of all of them passed 8 GB in its first iteration. In batches of
+12 clusters, the first two routed to 0 violations (173 s, 4.6 GB each), and
+the third, which holds the congested cluster 26, stayed at 4 violations for
+34 iterations and was stopped. So a base flow with the prewire needs it
+before detailed route, where every spare pin gets a stub, or a tie routing
+that converges everywhere, and neither has been tried.
+
 Checks on bad inputs
 --------------------
 

@@ -155,6 +155,9 @@ The checks branch of the make signoff passed:
 
       SCAN SHIFT PASS: 8 chains of lopperblade, 18758 flops, 19412 bits out, 8 state snapshots per clock (183 s, 10 s of it to parse and compile)
 
+* ``tests/flow/test_scan_shift.sh`` with run 13's final netlist and
+  ``6_scan_chains.tsv`` (now its default table): 15 passed, 0 failed (6 min
+  5 s), the good netlist and each faulty copy as expected.
 * four-state, scripts/check_floorplan.py (9 of 9, utilization 53.6%, spares
   2.65% within 18.3 um, SLVT 1.3%) and ``make views-check`` (SDC alone,
   top floorplan and top timing at ss, tt and ff).

@@ -92,8 +92,8 @@ Closed:
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
   13's databases. Only the spare flops' chain positions changed.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  eba8fee in 12 min 57 s beside run 13's synthesis and placement, 6532531 in
-  23 min 24 s on the earlier machine.
+  b0640ab in 16 min 17 s beside run 13's B1 sign-off, eba8fee in 12 min 57 s
+  beside run 13's synthesis and placement.
 
 Open:
 
@@ -109,7 +109,14 @@ Open:
   output, so a change to the base is needed; three probes that held B1's
   route to the base's V1 places failed in the router's pin access
   (signoff/pending, runs/b1-eco.rst). The XOR through M1 finds 56 polygons
-  (0.0107 um2) on M1 alone; the front end and V0 are equal.
+  (0.0107 um2) on M1 alone; the front end and V0 are equal. A fourth probe,
+  on a copy of run 13's base with a V1 and M2 stub drawn on every spare
+  output and on the used clusters' tie pins (eco/stub_probe, not part of
+  make), routed B1 from the stubs with no V1 added or dropped: every
+  [frozen] item and the XOR through M1 pass there. The base flow does not
+  draw the stubs yet, because routing the tie nets of all 133 clusters
+  again did not converge in the probe; drawing them before detailed route
+  is the next step.
 * Release 1.0 is not declared: B1 does not give SIGNOFF PASS, and its XOR
   through M1 is not clean.
 * Of the review findings, R4, R11 and parts of R5, R8 and D3 have not been
