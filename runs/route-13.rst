@@ -93,7 +93,13 @@ passes (9 min 24 s)::
             note: not a full proof: 55 of 57192 compare points rest on 20000 random cycles (g_lag[0].u_lag.product_low[2][7], ...)
 
 The fix at the cause is a synthesis that keeps one register name per slot,
-which needs a new netlist and layout and was not made.
+which needs a new netlist and layout and was not made. A Yosys run of
+``delay_line`` alone (WIDTH 4, DEPTH 4, outside the flow) shows where the
+packing comes from: read_slang makes the slot array a memory with one write
+port per slot, and ``memory_share`` merges neighbouring write ports into wide
+ones. With ``memory_share -nowiden``, ``memory_collect`` and ``memory_map``
+ahead of the generic synthesis, the registers come out as ``slot[0]`` to
+``slot[3]``, one word each.
 
 ``make signoff-base THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`` in the
 same clone at commit 10e0b9c, on the same build (59 min 34 s)::

@@ -176,6 +176,7 @@ B1 (run 13's B1 edit in the same make signoff; `signoff run signoff/lopperblade_
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks (floorplan and scan targets, spare-cell map) |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `eco/` | the B1 stepping: RTL and test patch, its make rules and design file, and the stub route probe (`eco/stub_probe`, not part of make) |
 | `doc/` | specification, interface note, physical design note, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
