@@ -186,7 +186,9 @@ and resized 0. Its rtl check passed there without the [[retimed]] list
     DIFF 19/0 M1: 56 polygons, 0.010743 um2, base 3197752 shapes 0 texts, revision 3197773 shapes 0 texts, first at (172.7450, 68.9940) um
     XOR FAIL: 1 of 19 layers through M1 differ or are empty
 
-``make b1-views`` passed.
+``make b1-views`` passed. A second B1 sign-off run at commit 10e0b9c, with
+the [[retimed]] list and ``--record`` (53 min 48 s), gives the same verdict
+and figures: SIGNOFF OPEN, 27 passed, open: frozen.
 
 Not run or not checked
 ----------------------

@@ -19,13 +19,13 @@ lopperblade-b1,bench_latency_cycles,241
 lopperblade-b1,cell_area_um2,15927.9
 lopperblade-b1,core_area_um2,58302.4
 lopperblade-b1,die_area_um2,59963.3
-lopperblade-b1,excepted_endpoints,39870
-lopperblade-b1,exceptions,11
+lopperblade-b1,excepted_endpoints,600
+lopperblade-b1,exceptions,10
 lopperblade-b1,hold_slack_ns,0.004417
 lopperblade-b1,max_delays_ns,0.976562
 lopperblade-b1,period_ns,0.976562
 lopperblade-b1,power_mw,100.101
 lopperblade-b1,setup_slack_ns,0.040545
 lopperblade-b1,synth_cells,98597
-lopperblade-b1,timed_endpoints,98965
+lopperblade-b1,timed_endpoints,79330
 lopperblade-b1,wire_length_um,656878

@@ -92,8 +92,8 @@ Closed:
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
   13's databases. Only the spare flops' chain positions changed.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  b0640ab in 16 min 17 s beside run 13's B1 sign-off, eba8fee in 12 min 57 s
-  beside run 13's synthesis and placement.
+  6612786 in 13 min 7 s, b0640ab in 16 min 17 s beside run 13's B1
+  sign-off, eba8fee in 12 min 57 s beside run 13's synthesis and placement.
 
 Open:
 
@@ -150,7 +150,7 @@ otherwise. Sign-off figures are those of the base's second sign-off run.
 | cells | about 52,000 (plan estimate) | 98,427 at synthesis, corrected in doc/physical.rst | run 13 sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; lock N/A in the run's clone, `signoff lock` passes in the checkout | run 13, second run |
 
-B1 (run 13's B1 edit in the same make signoff; `signoff run signoff/lopperblade_b1.toml`):
+B1 (run 13's B1 edit in the same make signoff; `signoff run signoff/lopperblade_b1.toml`, the same in its second run at commit 10e0b9c):
 
 | target | requirement | measured |
 |---|---|---|
