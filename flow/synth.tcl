@@ -29,6 +29,15 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top \
 setattr -unset init
 hierarchy -check -top $top
 
+# MEMORIES
+# Register arrays become one register per word before the generic synthesis: memory_share
+# would otherwise widen write ports and pack several words of an array (the delay lines'
+# slots) into one wide register, whose bits then keep no name of the RTL.
+yosys proc
+memory_share -nowiden
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # Modules stay apart until the cell count per module is written.
 synth -top $top -run :fine -booth

@@ -114,24 +114,6 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through reset_sync in each domain"
 
-# REGISTER NAMES
-[[retimed]]
-registers = [
-  "u_registration.u_fft.u_stage_1.g_commutator.u_commutator.u_upper_line.slot",
-  "u_registration.u_fft.u_stage_1.g_commutator.u_commutator.g_lower_line.u_lower_line.slot",
-  "u_registration.u_fft.u_stage_2.g_commutator.u_commutator.u_upper_line.slot",
-  "u_registration.u_fft.u_stage_2.g_commutator.u_commutator.g_lower_line.u_lower_line.slot",
-  "u_registration.u_fft.u_stage_3.g_commutator.u_commutator.u_upper_line.slot",
-  "u_registration.u_fft.u_stage_3.g_commutator.u_commutator.g_lower_line.u_lower_line.slot",
-  "u_registration.u_fft.u_stage_4.g_commutator.u_commutator.u_upper_line.slot",
-  "u_registration.u_fft.u_stage_4.g_commutator.u_commutator.g_lower_line.u_lower_line.slot",
-  "u_registration.u_fft.u_stage_5.g_commutator.u_commutator.u_upper_line.slot",
-  "u_registration.u_fft.u_stage_5.g_commutator.u_commutator.g_lower_line.u_lower_line.slot",
-  "u_registration.u_first_swap.u_line.slot",
-  "u_registration.u_second_swap.u_line.slot",
-]
-reason = "synthesis packs several words of each delay_line slot array into one wide register (slot[0], slot[1]), so the RTL's slot[i][b] keep no name partner; the slots only shift, odd ones complemented as in the RTL"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
