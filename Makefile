@@ -7,6 +7,7 @@ SDC_FILES ?= constraints/func.sdc
 CLOCK_PERIOD_PS ?= 976.5625
 
 RESULTS := $(BUILD)/$(DESIGN)
+B1_RESULTS := $(BUILD)/$(DESIGN)_b1
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
@@ -187,8 +188,20 @@ $(RESULTS)/8_eco.odb: $(STAMPS)/eco_route.sha256
 	ECO_INPUT=$(RESULTS)/8_eco_edit.odb ECO_NETS=$(RESULTS)/8_eco_nets.txt ECO_GUIDES=$(RESULTS)/8_eco.guide \
 	  ECO_CELL_V1=$(CELL_V1) ECO_OUTPUT=$@ $(call OPENROAD_SCRIPT,eco_route)
 
+# SPARE PIN STUBS
+# Every free spare output takes a V1 and a short M2 stub on a one-pin net of its own. The
+# tie pins of the clusters that the stepping's edit takes get stubs that are legal as
+# separate nets, and their tie nets are routed again from those stubs with every other
+# wire held. The stepping then connects these pins on M2 and above only (flow/stub_flow.sh).
+$(STAMPS)/prewire.sha256: $(RESULTS)/8_eco.odb $(CELL_V1) $(B1_RESULTS)/1_synth.v FORCE
+	$(call stamp,$< $(CELL_V1) $(B1_RESULTS)/1_synth.v flow/stub_flow.sh flow/eco_b1.tcl flow/prewire.py flow/stub_shapes.py flow/stub_route.py flow/stub_route.tcl flow/eco_splice.py,$(THREADS))
+
+$(RESULTS)/8_prewired.odb: $(STAMPS)/prewire.sha256
+	flow/stub_flow.sh prewire $(RESULTS)/8_eco.odb $@ $(CELL_V1) $(B1_RESULTS)/1_synth.v $(RESULTS)/8_prewire \
+	  > $(LOGS)/prewire.log 2>&1 || { tail -n 20 $(LOGS)/prewire.log; exit 1; }
+
 # FILL, FINAL DATABASE, DEF AND NETLIST
-$(STAMPS)/final.sha256: $(RESULTS)/8_eco.odb FORCE
+$(STAMPS)/final.sha256: $(RESULTS)/8_prewired.odb FORCE
 	$(call stamp,$< flow/platform.tcl flow/checks.tcl flow/corners.tcl flow/extract.tcl flow/net_names.tcl flow/final.tcl flow/fill_write.tcl $(SDC_FILES),$(THREADS))
 
 $(RESULTS)/9_final.odb $(RESULTS)/9_final.def $(RESULTS)/9_final.v &: $(STAMPS)/final.sha256

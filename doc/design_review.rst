@@ -85,7 +85,9 @@ cycle of a frame's last input word.
        shift taken as the signed peak lag before clamping, held from one cycle
        before ``accept_frame`` loads to the frame's last word.
      - ``limits`` (frames at +4, -4, +3.75 and -3.25 in both pair
-       positions). The stepping's own runs follow with its patch.
+       positions) and ``readout`` (a run that starts on the second frame of
+       a pair whose first frame was skipped). The stepping's own runs follow
+       with its patch.
    * - R9
      - Macros in R0 or MY on the north edge put their clock and control pins
        84 um from the logic, their clocks arrive late and hold at 1,800 macro
@@ -260,28 +262,43 @@ were as follows:
   fails.
 * R6: with the abort word taken out of the output stream, ``reset_core`` and
   ``reset_sweep`` fail.
+* R8, base part: with the older frame's accept flag tied to 1 in the binned
+  product condition, ``readout`` and ``reset_random`` on ``readout`` fail.
+  The second run of ``readout`` starts on the second frame of pair 3, after
+  four frames skipped during the first readout, so the copy takes a binned
+  lag 3 product with pair 0 and its count word reads 2 where 1 is expected
+  (``word 5653: expected 05406000000000001 got 05406000000000002``).
 * D2: with the drain after a cut going to idle instead of the clear pass,
   ``reset_fabric`` fails.
 * D3: with a truncated frame no longer setting the gap flag, ``malformed``
   fails.
+* D3, buffer part: with the write tag also turned by a truncated frame,
+  ``malformed`` fails. Its frame cut after 40 words between two good frames
+  at full rate sends the next frame into the buffer of the frame before the
+  cut, which is not yet resampled. The first mismatch is word 30, in the
+  first readout.
 * D4: with a frame stored as a valid partner only when it was also accepted,
   ``readout``, ``reset_fabric`` and ``reset_random`` on ``readout`` fail.
 * D5: with the reference slot taken at the frame's last word instead of its
   first, ``refswap`` and ``malformed`` fail.
 
-Several fixes were taken out without any run failing, so they are not shown
-by the bench:
+The R8 and D3 buffer copies were taken from the RTL as of 44e75ac. Both pass
+every run with the ``readout`` and ``malformed`` cases as they stood before,
+and fail only with the cases as extended for them.
+
+Some fixes were taken out without any run failing, so they are not shown by
+the bench:
 
 * R5, accept part: the history was given ``accept_frame`` in place of the
-  flag carried with the word. The flag for the next frame changes only after
-  the current frame's last word has left the resampler, and the history's
-  ranks still carry it, so this change does not reach the hazard.
-* R8, base part: the older frame's accept flag for binned pairs was tied to
-  1. The valid flag was not taken out on its own.
-* D3, buffer part: the write tag was also turned by a truncated frame. The
-  ``malformed`` case cuts three frames in a row, so the tag turns three times
-  and the next frame lands on a buffer whose frame was resampled more than
-  700 cycles before.
+  flag carried with the word. This change is equivalent, so no stimulus can
+  show it. ``accept_frame`` loads only at the end of a phase-0 cycle, and a
+  word is offered to the history only in a phase-0 cycle, with the flag taken
+  in the phase-1 cycle before it. The history therefore sees the same flag in
+  every cycle in which ``word_valid`` is high, and it reads the flag in no
+  other cycle. The resampler's half was proved by k-induction (SymbiYosys,
+  smtbmc with z3) on a harness that is not kept in the repository, with
+  ingest's phase register in front of the resampler. The same harness failed
+  on a copy that loads ``accept_frame`` one cycle later.
 * R7: the reset term was taken out of every gate enable. The flops behind
   these gates start from random values only at gate level, so the check is
   left to the sign-off gate-level runs.
@@ -293,7 +310,24 @@ R4 and R11 could not be taken out in a few lines. The line buffer depth sets
 the row addressing and load order across the resampler. The ingest buffer
 slots, the resampler's steps and the history's word pipeline all follow the
 one phase flop, so a frame cannot start on an odd cycle without reworking
-them.
+them. Their stimuli are in the cases, and they are checked as follows:
+
+* R4: ``workload`` sends 24 frames back to back. 22 of its 23 drift reports
+  carry a fractional row shift, and the run's last frame gives no report, as
+  the interface note states. The bench fails a report whose latency is above
+  400 or more than one cycle above the first report's, and one that reaches
+  the port before its latency has passed or more than 64 cycles after. On
+  the RTL as of 44e75ac every report gives the same latency and the run
+  prints ``FIGURE latency_cycles 241``.
+* R11: ``limits`` has one idle cycle between its first two frames and a
+  one-word ``STATUS`` between the second and the third. A monitor on a copy
+  of the bench showed the second frame's resampling start 514 cycles after
+  the first, one cycle later than its input allowed, and the third start 512
+  cycles after the second, where lag channel 0 reads the third frame's first
+  word one cycle before it writes the second frame's last word. The bench
+  does not watch the macro ports, so a read that meets a write would show
+  only as a wrong word in the readout. The first frame has no lag partner, so
+  at the idle cycle only the history and sums macros hold a last write.
 
 R9 and R10 were run on the clock trees of runs 4 and 5, with placement
 estimates only, since no routed database exists yet:

@@ -5,7 +5,6 @@
 B1_BUILD := $(BUILD)/b1
 B1_SOURCE := $(B1_BUILD)/src
 B1_STAMP := $(B1_BUILD)/patch.stamp
-B1_RESULTS := $(BUILD)/$(DESIGN)_b1
 B1_CONFIG := signoff/lopperblade_b1.toml
 B1_COPIED := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)
 B1_RTL_FILES := $(RTL_FILES:%=$(B1_SOURCE)/%)
@@ -48,8 +47,8 @@ b1-four-state: $(B1_STAMP)
 
 # LAYOUT EDIT
 # The spare cells of the base's final database are connected by flow/eco_b1.tcl, and only
-# the nets whose pins changed are routed again, with every other wire held and compared
-# with the base (flow/eco_route.tcl).
+# the nets whose pins changed are routed again, from the base's V1 places as M2 pins, with
+# every other wire held and compared with the base (flow/stub_flow.sh).
 B1_LAYOUT_ENV := RESULTS=$(B1_RESULTS) REPORTS=$(B1_RESULTS)/reports ECO_BASE=$(RESULTS)/9_final.odb \
   ECO_INPUT=$(B1_RESULTS)/8_eco_edit.odb ECO_NETS=$(B1_RESULTS)/8_eco_nets.txt B1_NETLIST=$(B1_RESULTS)/1_synth.v \
   ECO_CELL_V1=$(CELL_V1)
@@ -64,8 +63,11 @@ $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt &: $(RESULTS)/9_final.
 	@mkdir -p $(B1_RESULTS)/logs $(B1_RESULTS)/reports
 	$(call B1_SCRIPT,eco_b1)
 
-$(B1_RESULTS)/8_eco.odb: $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt $(CELL_V1) flow/eco_route.tcl flow/eco_splice.py
-	ECO_OUTPUT=$@ $(call B1_SCRIPT,eco_route)
+$(B1_RESULTS)/8_eco.odb: $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt $(RESULTS)/9_final.odb $(CELL_V1) \
+  flow/stub_flow.sh flow/stub_shapes.py flow/stub_route.py flow/stub_route.tcl flow/eco_splice.py
+	flow/stub_flow.sh b1_route $(RESULTS)/9_final.odb $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt \
+	  $(CELL_V1) $@ $(B1_RESULTS)/8_eco_stub > $(B1_RESULTS)/logs/eco_route.log 2>&1 \
+	  || { tail -n 20 $(B1_RESULTS)/logs/eco_route.log; exit 1; }
 
 $(B1_RESULTS)/9_final.odb $(B1_RESULTS)/9_final.def $(B1_RESULTS)/9_final.v &: $(B1_RESULTS)/8_eco.odb \
   flow/eco_b1_final.tcl flow/fill_write.tcl flow/platform.tcl flow/checks.tcl

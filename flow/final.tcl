@@ -3,7 +3,7 @@ source [file dirname [info script]]/platform.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/extract.tcl
 source [file dirname [info script]]/net_names.tcl
-read_db $::env(RESULTS)/8_eco.odb
+read_db $::env(RESULTS)/8_prewired.odb
 
 rename_instance_named_nets
 

@@ -176,12 +176,15 @@ def case_readout():
     case = Case("readout", "two runs, frames skipped during the first readout, the second readout holds its own run")
     scene = Scene(8)
     prepare(case, scene.reference(), scene.reference(), report_enable=1, run_frames=3)
-    frames = iter(scene.frame(x, y) for x, y in drifts(numpy.random.default_rng(202), 8))
+    frames = iter(scene.frame(x, y) for x, y in drifts(numpy.random.default_rng(202), 10))
     case.start()
     for _ in range(3):
         case.frame(next(frames))
     case.idle(300)
-    for _ in range(2):
+
+    # Four skipped frames put the second run's first frame second in pair 3, so
+    # the older frame of its pair is skipped while pair 0 is a valid partner.
+    for _ in range(4):
         case.frame(next(frames))
     case.wait_readout(1)
     case.read(model.REGISTER_RUN_FRAMES)
@@ -302,7 +305,11 @@ def case_malformed():
     case.words(model.frame_words(next(frames))[:511])
     case.frame(next(frames), inserts={500: model.write_packet(model.REGISTER_REF_SLOT, 1)})
     case.words([model.input_word(model.PIXEL, 0x0101)])
+
+    # A frame cut after 40 words between two good frames at full rate. Its successor
+    # must take the cut frame's buffer, since the other one holds a frame not yet resampled.
     case.frame(next(frames))
+    case.words(model.frame_words(numpy.full((model.WIDTH, model.WIDTH), 100, dtype=numpy.int64))[:40])
     case.frame(next(frames))
     case.wait_progress(1, 300)
     case.start()

@@ -1,11 +1,8 @@
-import os
 import re
-import sys
 
 import odb
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
-import eco_splice  # noqa: E402
+import eco_splice
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)(?:_(\d+))?$")
 BIN = 1000

@@ -6,7 +6,8 @@ import time
 
 import odb
 
-import shapes
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stub_shapes as shapes  # noqa: E402
 
 STUB_OPTIONS = [(19, 19), (14, 24), (24, 14), (14, 29), (29, 14)]
 FREE_CAP = 300

@@ -5,7 +5,8 @@ import time
 
 import odb
 
-import shapes
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stub_shapes as shapes  # noqa: E402
 
 eco_splice = shapes.eco_splice
 STUB_REACH = 36
@@ -378,6 +379,8 @@ def splice(arguments):
     with open(report, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join("stub splice: " + line for line in lines))
+    if failures:
+        raise eco_splice.EcoError(f"splice failed: {failures[0]}")
 
 
 # V1 PLACES
@@ -505,7 +508,22 @@ def inside(arguments):
         raise eco_splice.EcoError("changed nets left the held regions")
 
 
-STEPS = {"hold_region": hold_region, "inside": inside, "prepare": prepare, "prepare_table": prepare_table, "splice": splice, "places": compare_places}
+# RENAMED NETS
+def renamed(arguments):
+    """Base database, edit database, list file: base nets that the edit no longer holds by name."""
+    base_path, edit_path, output = arguments
+    _, base = eco_splice.read_database(base_path)
+    names = {net.getName() for net in base.getNets()}
+    del base
+    _, edit = eco_splice.read_database(edit_path)
+    gone = sorted(name for name in names if edit.findNet(name) is None)
+    with open(output, "w") as file:
+        file.write("".join(f"{name}\n" for name in gone))
+    print(f"stub renamed: {len(gone)} base nets not in the edit")
+
+
+STEPS = {"hold_region": hold_region, "inside": inside, "prepare": prepare, "prepare_table": prepare_table,
+         "splice": splice, "places": compare_places, "renamed": renamed}
 
 if __name__ == "__main__":
     try:

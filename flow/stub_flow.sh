@@ -1,0 +1,80 @@
+#!/bin/bash
+# Usage: stub_flow.sh prewire INPUT_ODB OUTPUT_ODB CELL_V1 B1_NETLIST WORK
+#        stub_flow.sh b1_route BASE_ODB EDIT_ODB NETS CELL_V1 OUTPUT_ODB WORK
+set -e -o pipefail
+flow=$(cd "$(dirname "$0")" && pwd)
+stage=$1
+shift
+
+python_step() {
+  openroad -python -exit "$@"
+}
+
+# The scratch route reads the pins as M2 stubs of generated masters (flow/stub_route.tcl).
+stub_route() {
+  local work=$1
+  WORK=$work REPORTS=$work openroad -no_init -exit "$flow/stub_route.tcl" > "$work/route.log" 2>&1 \
+    || { tail -n 20 "$work/route.log"; exit 1; }
+  grep "stub route:" "$work/route.log"
+}
+
+case $stage in
+  # BASE STUBS
+  prewire)
+    input=$1 output=$2 cell_v1=$3 b1_netlist=$4 work=$5
+    rm -rf "$work"
+    mkdir -p "$work"
+
+    # The clusters that the stepping takes are found by its own edit, run on this database.
+    RESULTS=$work REPORTS=$work ECO_BASE=$input ECO_INPUT=$work/choice.odb ECO_NETS=$work/choice_nets.txt \
+      B1_NETLIST=$b1_netlist openroad -no_init -exit "$flow/eco_b1.tcl" > "$work/choice.log" 2>&1 \
+      || { tail -n 20 "$work/choice.log"; exit 1; }
+    clusters=$(sed -n 's/^b1 spare spare_\([0-9]*\)_.*/\1/p' "$work/b1_edit.txt" | sort -un | tr '\n' ' ')
+    if [ -z "$clusters" ]; then
+      echo "prewire: no spare cluster in $work/b1_edit.txt" >&2
+      exit 1
+    fi
+    echo "prewire: tie pins of clusters $clusters"
+    rm -f "$work/choice.odb"
+
+    TIE_CLUSTERS="$clusters" python_step "$flow/prewire.py" "$input" "$work/prewired.odb" "$cell_v1" \
+      "$work/prewire.txt" --inputs "$work/pins_given.json" "$work/nets.txt"
+    python_step "$flow/stub_route.py" hold_region "$work/prewired.odb" "$work/nets.txt" 5000 "$work/held.def" \
+      "$work/wires_before.txt" "$work/regions.json"
+    python_step "$flow/stub_route.py" prepare_table "$work/prewired.odb" "$work/nets.txt" "$work/pins_given.json" \
+      "$work/held.def" "$work/held_stubs.def" "$work/stub_masters.lef" "$work/pins.json" "$work/prepare.txt"
+    stub_route "$work"
+    python_step "$flow/stub_route.py" inside "$work/routed.odb" "$work/nets.txt" "$work/regions.json" 2000
+    python_step "$flow/stub_route.py" splice "$work/prewired.odb" "$work/nets.txt" "$work/routed.odb" "$work/pins.json" \
+      "$work/wires_before.txt" "$output" "$work/splice.txt"
+    rm -f "$work/prewired.odb" "$work/routed.odb"
+    ;;
+
+  # B1 ROUTE FROM THE STUBS
+  b1_route)
+    base=$1 edit=$2 nets=$3 cell_v1=$4 output=$5 work=$6
+    rm -rf "$work"
+    mkdir -p "$work"
+    python_step "$flow/eco_splice.py" hold "$edit" "$nets" - "$work/held.def" "$work/changed.guide" "$work/wires_before.txt"
+    python_step "$flow/stub_route.py" prepare "$base" "$edit" "$nets" "$work/held.def" "$work/held_stubs.def" \
+      "$work/stub_masters.lef" "$work/pins.json" "$work/prepare.txt"
+    stub_route "$work"
+    python_step "$flow/stub_route.py" splice "$edit" "$nets" "$work/routed.odb" "$work/pins.json" \
+      "$work/wires_before.txt" "$output" "$work/splice.txt"
+    rm -f "$work/routed.odb"
+
+    # Every net outside the change, and the used outputs' stub nets under their B1 names,
+    # must keep the base's wires.
+    python_step "$flow/stub_route.py" renamed "$base" "$edit" "$work/renamed.txt"
+    sort -u "$nets" "$work/renamed.txt" > "$work/compare_nets.txt"
+    python_step "$flow/eco_splice.py" compare "$base" "$output" "$work/compare_nets.txt"
+    python_step "$flow/eco_splice.py" v1guard "$output" "$cell_v1" check
+    python_step "$flow/stub_route.py" places "$base" "$output" "$work/v1_places.txt"
+    python_step "$flow/eco_splice.py" placement "$output" "$work/placement.txt"
+    ;;
+
+  *)
+    echo "stub_flow.sh: unknown stage $stage" >&2
+    exit 2
+    ;;
+esac
