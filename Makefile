@@ -332,6 +332,7 @@ SIGNOFF_CONFIG := signoff/lopperblade.toml
 
 ci:
 	python3 tests/model/test_model.py
+	tests/formal/run.sh $(BUILD)/formal/accept_flag
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early

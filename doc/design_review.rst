@@ -295,10 +295,13 @@ the bench:
   word is offered to the history only in a phase-0 cycle, with the flag taken
   in the phase-1 cycle before it. The history therefore sees the same flag in
   every cycle in which ``word_valid`` is high, and it reads the flag in no
-  other cycle. The resampler's half was proved by k-induction (SymbiYosys,
-  smtbmc with z3) on a harness that is not kept in the repository, with
-  ingest's phase register in front of the resampler. The same harness failed
-  on a copy that loads ``accept_frame`` one cycle later.
+  other cycle. The resampler's half is proved by k-induction (SymbiYosys,
+  smtbmc with z3) in ``tests/formal/run.sh``, with ingest's phase register
+  in front of the resampler, and ``make ci`` runs it. The same harness finds a
+  counterexample at step 31 on a copy that loads ``accept_frame`` from
+  ``frame_decided``, a cycle late. The history's half rests on reading
+  history.sv, where every use of the flag is qualified by ``word_valid`` or a
+  rank's valid bit.
 * R7: the reset term was taken out of every gate enable. The flops behind
   these gates start from random values only at gate level, so the check is
   left to the sign-off gate-level runs.
