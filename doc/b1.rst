@@ -183,17 +183,48 @@ nets whose pins change:
 * the three old D nets and the spare flop's QN net
 * the tie-low nets of the three clusters
 
-Their wires are destroyed, and ``flow/eco_route.tcl`` routes them on M2 to M7
-with every other wire held and compared with the base. Note that the router
-then places the V1 via of every pin on these nets afresh, and its M1 pad can
-reach past the pin, so M1 still differs from the base (runs/b1-eco.rst). No cell is moved, so the
-base's fillers stay in place and the fill step adds none. Timing is not read in
-the edit session, because extraction there would rewrite every wire.
+Their wires are destroyed and routed again on M2 to M7, with every other wire
+held and compared with the base (``flow/stub_flow.sh b1_route``). Each pin of
+these nets that has a V1 in the base becomes, in a scratch design, the M2 stub
+of that V1 in a generated copy of its cell, with the cell's M1 and the cut as
+obstructions. The pins that reach M2 inside the cell (the flops' D and SI) keep
+that port. The router therefore reaches every pin on M2 and draws no V1, and
+the splice puts back the base's V1 and stub under each pin. The step fails on
+a V1 drawn by the router, an open or unrouted changed net, or a held wire that
+differs. No cell is moved, so the base's fillers stay in place and the fill
+step adds none. Timing is not read in the edit session, because extraction
+there would rewrite every wire.
+
+This needs a V1 on every spare pin that B1 uses, and the base draws none on a
+free spare's output. The base flow therefore draws the stubs itself, between
+its ECO route and its final stage (``flow/stub_flow.sh prewire``):
+
+* Every free spare output takes a V1 and a short M2 stub on a one-pin net of
+  its own (``<instance>_<pin>``, dont_touch). The stub keeps the router's
+  M2 side, end and corner gaps to every other shape, with the corner gap
+  taken on each axis, as the router's rule check takes it. Where no legal
+  place is left between the routed wires, the output keeps none, and the
+  stage's report (``8_prewire/prewire.txt``) names it. The chosen clusters'
+  pins are placed first, and the stage prints any of their outputs left
+  without a stub.
+* The stage runs this edit on its own input to find the clusters that B1
+  takes. Their tie-low nets are taken up, each tie pin takes a stub that is
+  legal against its neighbours as a net of its own, and the tie nets are
+  routed again from the stubs with every other wire held.
+
+A prewired output counts as free in the edit, and its stub net takes the B1
+net's name. An earlier base without the stubs left 43 nets with V1 places
+added or dropped, and the [frozen] M1 item failed (runs/b1-eco.rst). The tie
+pins of the other clusters keep the base's tie routes, because taking up the
+tie nets of all 133 clusters did not converge in batches (the congested
+cluster 26 stayed at 4 violations), so a later stepping that uses other
+clusters would add V1 places again.
 
 The targets are in ``eco/b1.mk``:
 
-* ``b1-layout`` runs the edit, the route, ``flow/eco_b1_final.tcl`` (fill,
-  database, DEF and netlist) and the GDS stream, into ``build/lopperblade_b1``.
+* ``b1-layout`` runs the edit, the route from the stubs, ``flow/eco_b1_final.tcl``
+  (fill, database, DEF and netlist) and the GDS stream, into
+  ``build/lopperblade_b1``.
 * ``b1-layout-check`` runs the B1 sign-off on equiv, frozen, goals and lvs.
 
 Build

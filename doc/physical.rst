@@ -605,8 +605,10 @@ A later stepping, B1, adds two changes in metal only, using spare cells:
   a spare flop and put into the reserved bit [57] of the first status word
   while the status word is selected.
 
-No cell is added or moved, and every layer through M1 matches the base,
-because signal routing starts at M2.
+No cell is added or moved, and every layer through M1 matches the base. The
+base draws a V1 and a short M2 stub on every free spare output and on the tie
+pins of the clusters that B1 takes, between its ECO route and its final stage,
+so B1 connects these pins on M2 and above (doc/b1.rst).
 
 GDS
 ---

@@ -130,7 +130,7 @@ def main():
           f"{time.time() - start:.0f} s", flush=True)
 
     # Output pins of free spares, and with --inputs every pin on a tie-low net. Pins with the
-    # fewest places go first.
+    # fewest places go next.
     work = []
     for inst in block.getInsts():
         kind = shapes.spare_kind(inst.getName())
@@ -145,7 +145,10 @@ def main():
                 work.append((iterm, "output"))
             elif inputs and net is not None and net.getName() in ties:
                 work.append((iterm, "input"))
-    work.sort(key=lambda entry: (len(candidates(entry[0], tracks)[1]), entry[0].getInst().getName(),
+    # The clusters whose tie nets are taken up go first, since the stepping uses their spares.
+    chosen = set(os.environ.get("TIE_CLUSTERS", "").split())
+    work.sort(key=lambda entry: (shapes.SPARE.match(entry[0].getInst().getName()).group(1) not in chosen,
+                                 len(candidates(entry[0], tracks)[1]), entry[0].getInst().getName(),
                                  entry[0].getMTerm().getName()))
 
     lines = []

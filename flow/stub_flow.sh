@@ -48,6 +48,16 @@ case $stage in
     python_step "$flow/stub_route.py" splice "$work/prewired.odb" "$work/nets.txt" "$work/routed.odb" "$work/pins.json" \
       "$work/wires_before.txt" "$output" "$work/splice.txt"
     rm -f "$work/prewired.odb" "$work/routed.odb"
+
+    # The stepping's frozen check fails on any of its spare outputs left without a stub.
+    bare=0
+    for inst in $(sed -n 's/^b1 spare \([^ ]*\) .*/\1/p' "$work/b1_edit.txt"); do
+      if grep -q "^FAIL output $inst/" "$work/prewire.txt"; then
+        echo "prewire: $inst, taken by the stepping, has no output stub"
+        bare=$((bare + 1))
+      fi
+    done
+    echo "prewire: $bare outputs of the stepping's spares without a stub"
     ;;
 
   # B1 ROUTE FROM THE STUBS

@@ -214,7 +214,8 @@ def m2_clear(stub, index, owner_ok=lambda owner: False):
         elif gap_x == 0:
             if gap_y < M2_SIDE:
                 return False, owner, rect
-        elif gap_x * gap_x + gap_y * gap_y < M2_CORNER * M2_CORNER or gap_y < M2_SIDE and gap_x < M2_END:
+        elif gap_x < M2_CORNER and gap_y < M2_CORNER or gap_y < M2_SIDE and gap_x < M2_END:
+            # The router's corner rule takes both gaps apart, not their diagonal.
             return False, owner, rect
     return True, None, None
 

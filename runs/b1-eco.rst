@@ -334,8 +334,9 @@ A fourth probe: stubs drawn in the base
 ---------------------------------------
 
 The fourth probe changes the base as well, on a copy of run 13's final
-database, with the scripts in eco/stub_probe (not part of make; its README
-gives the order), at 4 threads:
+database, with the scripts of commit 03253b5 in eco/stub_probe (since moved
+into flow/ as the prewire and b1_route stages of ``flow/stub_flow.sh``), at 4
+threads:
 
 * **Base prewire.** Every free spare output takes a V1 and a short M2 stub
   on a net of its own (``<instance>_<pin>``, dont_touch, one pin), and the
@@ -391,6 +392,82 @@ the third, which holds the congested cluster 26, stayed at 4 violations for
 34 iterations and was stopped. So a base flow with the prewire needs it
 before detailed route, where every spare pin gets a stub, or a tie routing
 that converges everywhere, and neither has been tried.
+
+The stub stages in the flow
+---------------------------
+
+The probe's scripts became two stages of ``flow/stub_flow.sh`` (commit
+39bd31e). ``prewire`` runs between the base's ECO route and its final stage
+and finds the clusters to prepare by running ``flow/eco_b1.tcl`` on its own
+input. ``b1_route`` replaces ``flow/eco_route.tcl`` in B1's make rules. Both
+were run on run 13's ECO database (``8_eco.odb``, a copy outside build/) with
+the B1 netlist of run 13, at 4 threads, before the clean run of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - prewire, cluster choice
+     - clusters 60, 61 and 84, as in the probe
+   * - prewire, stubs
+     - 2,256 spare outputs with a stub, 5 without (M2 taken on every place),
+       99 tie pins with a stub, 12 tie pins with an M2 port of their own
+   * - prewire, tie route
+     - 3 nets, 22 then 0 violations, 61 s, peak 2,606 MB; splice PASS, 0 held
+       nets differing; 4 min 5 s for the stage
+   * - b1_route, edit
+     - 20 spares connected, 44 nets to route, on the prewired database
+   * - b1_route, route
+     - 213 pins from a base V1, 19 M2 ports, 0 without access; 87, 7, 2, 0
+       violations, 196 s, peak 4,208 MB
+   * - b1_route, checks
+     - splice PASS, 0 held nets differing, 19 base nets renamed, eco compare
+       0 differ and 0 missing, V1 guard 0 too close, V1 places 304,392 in
+       both, 0 added and 0 dropped, check_placement passed
+
+``signoff run signoff/lopperblade.toml --only
+routing,antenna,drc,lvs,electrical -j 3`` on the probe's prewired base
+(stubs drawn on the final database there, with tie stubs from the batches of
+all clusters) passed lvs (7 of 7), electrical (13 of 13) and drc (3 of 3, no
+class beyond the 60,090 stock markers on 124 windows); antenna is N/A in the
+kit. It failed routing::
+
+    FAIL  routing      5 of 6 items passed, 2688 s
+            fail rules/Corner_Spacing/M2: 45 in .../routing/violations.txt:
+            _001570_ and spare_55_inv_2_y at 154.060 163.143 um, ...
+
+Every one of the 45 is an M2 corner between a stub and another net's wire,
+pin or stub. The stub of ``spare_55_inv_2_y`` ends 12 nm short of a wire of
+``_001570_`` in x and 18 nm from it in y: 21.6 nm on the diagonal, which the
+stub placement took as legal against the 20 nm of the LEF's CORNERSPACING
+rule, but the router's rule check compares each gap with 20 nm on its own.
+``flow/stub_shapes.py`` now does the same (commit after 59f6f23), and the
+prewire stage takes the chosen clusters' pins first.
+
+To see the change before a clean run, the stage was run on run 13's ECO
+database with the old and the new rule, and OpenROAD's ``drt::check_drc`` was
+run on a 12 um box around each of the 133 clusters of each result (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - spare outputs with a stub
+     - markers on a stub in the 133 boxes
+   * - diagonal (59f6f23)
+     - 2,256 of 2,261
+     - 45 Corner Spacing on M2 (51 in all, some boxes overlap)
+   * - each gap (fixed)
+     - 2,242 of 2,261
+     - 0
+
+The other markers in the boxes (415 and 364 in all, for example an M3 end of
+line on ``spare_124_flop_16_qn``, an M2 end of line on the untouched tie net
+``spare_41_low`` and M4 spacing on ``net10506``) are the same in both
+results and lie in the base's own wires, which the sign-off routing check
+passed on run 13 without stubs. None of the 19 outputs without a stub belongs
+to a spare that B1 takes (0 reported by the stage).
 
 Checks on bad inputs
 --------------------
