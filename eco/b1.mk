@@ -64,9 +64,10 @@ $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt &: $(RESULTS)/9_final.
 	$(call B1_SCRIPT,eco_b1)
 
 $(B1_RESULTS)/8_eco.odb: $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt $(RESULTS)/9_final.odb $(CELL_V1) \
+  $(RESULTS)/8_prewired.odb \
   flow/stub_flow.sh flow/stub_shapes.py flow/stub_route.py flow/stub_route.tcl flow/eco_splice.py
 	flow/stub_flow.sh b1_route $(RESULTS)/9_final.odb $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt \
-	  $(CELL_V1) $@ $(B1_RESULTS)/8_eco_stub > $(B1_RESULTS)/logs/eco_route.log 2>&1 \
+	  $(CELL_V1) $@ $(B1_RESULTS)/8_eco_stub $(RESULTS)/8_prewire/pins.json > $(B1_RESULTS)/logs/eco_route.log 2>&1 \
 	  || { tail -n 20 $(B1_RESULTS)/logs/eco_route.log; exit 1; }
 
 $(B1_RESULTS)/9_final.odb $(B1_RESULTS)/9_final.def $(B1_RESULTS)/9_final.v &: $(B1_RESULTS)/8_eco.odb \

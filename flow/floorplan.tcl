@@ -30,10 +30,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 
-# A core of n rows and 8n sites is exactly 1.6:1, since a site is a fifth of a row.
+# A core of n rows and 8n sites is exactly 1.6:1, since a site is a fifth of a row. The
+# row count is rounded down, so the die stays within its frozen outline when the netlist
+# grows by less than a row (run 15 rounded up to 708 rows and a die of 60,131 um2).
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+set rows [expr {int(floor(sqrt($core_area / $aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {8 * $rows * $site_width}]
 

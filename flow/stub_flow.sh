@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: stub_flow.sh prewire INPUT_ODB OUTPUT_ODB CELL_V1 B1_NETLIST WORK
-#        stub_flow.sh b1_route BASE_ODB EDIT_ODB NETS CELL_V1 OUTPUT_ODB WORK
+#        stub_flow.sh b1_route BASE_ODB EDIT_ODB NETS CELL_V1 OUTPUT_ODB WORK BASE_STUBS
 set -e -o pipefail
 flow=$(cd "$(dirname "$0")" && pwd)
 stage=$1
@@ -62,12 +62,12 @@ case $stage in
 
   # B1 ROUTE FROM THE STUBS
   b1_route)
-    base=$1 edit=$2 nets=$3 cell_v1=$4 output=$5 work=$6
+    base=$1 edit=$2 nets=$3 cell_v1=$4 output=$5 work=$6 drawn=$7
     rm -rf "$work"
     mkdir -p "$work"
     python_step "$flow/eco_splice.py" hold "$edit" "$nets" - "$work/held.def" "$work/changed.guide" "$work/wires_before.txt"
     python_step "$flow/stub_route.py" prepare "$base" "$edit" "$nets" "$work/held.def" "$work/held_stubs.def" \
-      "$work/stub_masters.lef" "$work/pins.json" "$work/prepare.txt"
+      "$work/stub_masters.lef" "$work/pins.json" "$work/prepare.txt" "$drawn"
     stub_route "$work"
     python_step "$flow/stub_route.py" splice "$edit" "$nets" "$work/routed.odb" "$work/pins.json" \
       "$work/wires_before.txt" "$output" "$work/splice.txt"

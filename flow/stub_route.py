@@ -224,13 +224,27 @@ def patch_components(source, target, masters):
 
 
 def prepare(arguments):
-    """Base database, edit database, changed nets, held DEF, patched DEF, generated LEF, pin table, report."""
-    base_path, edit_path, names_path, held_def, patched_def, lef_path, table_path, report = arguments
+    """Base database, edit database, changed nets, held DEF, patched DEF, generated LEF, pin table, report,
+    and optionally the base's own stub table."""
+    base_path, edit_path, names_path, held_def, patched_def, lef_path, table_path, report = arguments[:8]
     start = time.time()
     _, base = eco_splice.read_database(base_path)
     _, edit = eco_splice.read_database(edit_path)
     names = eco_splice.read_names(names_path)
     pins = pin_records(base, edit, names, STUB_REACH)
+
+    # A tie pin's stub is taken as the base drew it. Grown along the tie net's own wire, it
+    # would end next to other nets' shapes that the tie route had passed side by side.
+    if len(arguments) > 8:
+        with open(arguments[8]) as file:
+            drawn = {(record["inst"], record["pin"]): record for record in json.load(file) if record["kind"] == "stub"}
+        taken = 0
+        for record in pins:
+            given = drawn.get((record["inst"], record["pin"]))
+            if given is not None and [tuple(place) for place in given["v1"]] == [tuple(place) for place in record["v1"]]:
+                record["stubs"] = [list(stub) for stub in given["stubs"]]
+                taken += 1
+        print(f"stub prepare: {taken} stubs taken as the base drew them")
     extend_stubs(edit, pins)
     conflicts = cut_apart(pins)
     write_scratch(edit, names, pins, conflicts, held_def, patched_def, lef_path, table_path, report, start)

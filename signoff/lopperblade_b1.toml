@@ -114,6 +114,11 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through reset_sync in each domain"
 
+# REGISTER NAMES
+[[retimed]]
+registers = ["u_packet.u_former.drift_word[60]", "u_packet.u_former.drift_word[61]"]
+reason = "bits 63:60 of the drift word only ever load 4'd3 and have no reset, so synthesis ties bits 60 and 61 to 1 and keeps no register for them"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
