@@ -188,8 +188,10 @@ held and compared with the base (``flow/stub_flow.sh b1_route``). Each pin of
 these nets that has a V1 in the base becomes, in a scratch design, the M2 stub
 of that V1 in a generated copy of its cell, with the cell's M1 and the cut as
 obstructions. The pins that reach M2 inside the cell (the flops' D and SI) keep
-that port. The router therefore reaches every pin on M2 and draws no V1, and
-the splice puts back the base's V1 and stub under each pin. The step fails on
+that port. A former tie pin's stub is taken as the base drew it (the prewire
+table), and any other pin's stub is the base net's M2 within 36 nm of its V1.
+The router therefore reaches every pin on M2 and draws no V1, and the splice
+puts back the base's V1 and stub under each pin. The step fails on
 a V1 drawn by the router, an open or unrouted changed net, or a held wire that
 differs. No cell is moved, so the base's fillers stay in place and the fill
 step adds none. Timing is not read in the edit session, because extraction

@@ -208,6 +208,16 @@ where a global route finished, else the placer's routability estimate.
      - router: 0; deck: 0 beyond stock classes; IR 2.04% / 2.29%; base SIGNOFF PASS
      - 31,020 with the macros
      - route-13.rst
+   * - run 15
+     - 59f6f23, moved to 16a04cd before the prewire stage
+     - clean clone to GDS by make signoff, slot names kept in synthesis, spare stubs in the base, B1 from the stubs; base SIGNOFF FAIL (rtl on two tied drift_word bits, die 60,131 um2), B1 SIGNOFF FAIL (8 router markers and 2 M2.S.6 at its tie stubs, die), B1 frozen and XOR through M1 pass
+     - +47.2 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - router: 0 in the base; deck: 0 beyond stock classes in the base; IR 2.04% / 2.29%
+     - 31,060 with the macros
+     - route-15.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf
