@@ -128,8 +128,28 @@ Commit 649b536 takes each tie pin's stub as the prewire stage drew it
 (``8_prewire/pins.json``), which was placed legal against its neighbours as
 a separate net. On a copy of run 15's B1 edit, the route with that change
 took 99 stubs from the table and again gave 0 violations, 0 held nets
-differing and 0 V1 places added or dropped (7 min 13 s). Its sign-off result
-follows below.
+differing and 0 V1 places added or dropped (7 min 13 s). The final stage and
+the GDS of that copy were made with the make rules of 649b536, and
+``signoff run signoff/lopperblade_b1.toml -D build=<copy> --only
+routing,drc,frozen,equiv,lvs -j 8`` (28 min) gives::
+
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  frozen       8 of 8 items passed, 348 s
+    PASS  lvs          7 of 7 items passed, 507 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    FAIL  routing      5 of 8 items passed, 1697 s
+            fail rules/Corner_Spacing/M2: 1 ...: _082502_ and inst:u_resampler.valid_frame$_SDFFE_PP0P_ at 170.899 93.825 um
+            fail rules/Lef58EolKeepOut/M2: 3 ...: latched_lag_y[2] at 171.450 90.018 um, ... 90.027 um, ... 90.036 um
+            fail rules/Min_Area/M2: 1 ...: latched_lag_y[2] at 171.475 90.027 um
+
+The M2.S.6 markers and the three router markers at the former tie pins are
+gone, and the XOR through M1 against run 15's base still passes (19 layers
+equal). Five router markers remain at two pins that are not tie pins, where
+the stub is still grown along the base net's own M2: the D pin of
+``u_resampler.valid_frame`` (net ``_082502_``, a corner to the flop's own
+pin shape) and a pin of ``latched_lag_y[2]`` (a piece under the M2 minimum
+area with its end-of-line keepouts). They were not traced further in this
+session.
 
 Project checks
 --------------
@@ -155,6 +175,6 @@ Not run or not checked
 ----------------------
 
 * No layout has been built with commit 649b536; the base and B1 need one more
-  make signoff.
+  make signoff, and B1 still has the five router markers above.
 * The spare-cell maps were written from this run's databases, B1's with the
   tie stubs grown along the tie route.

@@ -96,7 +96,8 @@ Closed:
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
   15's databases.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  16a04cd in 16 min 28 s at THREADS=4 beside run 15's detailed route.
+  7f7c67b in 16 min 13 s and 16a04cd in 16 min 28 s, both at THREADS=4 beside
+  other runs.
 
 Open:
 
@@ -104,8 +105,12 @@ Open:
   commit 649b536 were checked on run 15's build and netlist but not in a
   clean run.
 * B1 sign-off: run 15 failed on 8 router markers and 2 M2.S.6 markers at its
-  former tie pins, whose stubs the route grew along the base's tie route;
-  commit 649b536 takes the stubs as drawn, checked on a copy of run 15's B1
+  former tie pins, whose stubs the route grew along the base's tie route.
+  Commit 649b536 takes those stubs as drawn; on a copy of run 15's B1 the
+  drc, frozen, equiv and lvs checks then pass and the XOR stays clean, but
+  the routing check still finds 5 markers at two pins that are not tie pins
+  (the D pin of ``u_resampler.valid_frame`` and a pin of
+  ``latched_lag_y[2]``), whose stubs are still grown along the base net's M2
   (runs/route-15.rst).
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
