@@ -148,8 +148,22 @@ equal). Five router markers remain at two pins that are not tie pins, where
 the stub is still grown along the base net's own M2: the D pin of
 ``u_resampler.valid_frame`` (net ``_082502_``, a corner to the flop's own
 pin shape) and a pin of ``latched_lag_y[2]`` (a piece under the M2 minimum
-area with its end-of-line keepouts). They were not traced further in this
-session.
+area with its end-of-line keepouts). A look at the two places in the copy's
+B1 database and run 15's base:
+
+* ``latched_lag_y[2]`` has two V1 of its own on one M2 track 54 nm apart,
+  joined by one base wire (170.766 to 171.486 um). The prepare step cut the
+  two stubs 18 nm apart, as it does for two pins of one net so that the
+  router does not stop on a connectivity error, and the right-hand piece
+  (171.459 to 171.491 um, 32 nm long) is under the M2 minimum area, with the
+  gap's ends as end-of-line edges.
+* ``_082502_``'s stub on the flop's D pin was cut at 36 nm from its V1
+  (170.901 um), where the base wire ran on to 170.460 um, and the new end
+  stands at a corner of the flop's own M2 pin shape.
+
+Both ends are new edges that the base did not have, so a fix keeps the base's
+wire between two same-net pins on a track and ends a cut stub only where the
+base wire had a legal end. Neither was tried in this session.
 
 Project checks
 --------------
