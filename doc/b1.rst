@@ -184,12 +184,28 @@ nets whose pins change:
 * the tie-low nets of the three clusters
 
 Their wires are destroyed and routed again on M2 to M7, with every other wire
-held and compared with the base (``flow/stub_flow.sh b1_route``). Each pin of
-these nets that has a V1 in the base becomes, in a scratch design, the M2 stub
-of that V1 in a generated copy of its cell, with the cell's M1 and the cut as
-obstructions. The pins that reach M2 inside the cell (the flops' D and SI) keep
-that port. A former tie pin's stub is taken as the base drew it (the prewire
-table), and any other pin's stub is the base net's M2 within 36 nm of its V1.
+held and compared with the base (``flow/b1_route.sh``, ``flow/stub_b1.py``).
+Each pin of these nets that has a V1 in the base becomes, in a scratch design,
+the M2 stub of that V1 in a generated copy of its cell, with the cell's M1 and
+the cut as obstructions. The pins that reach M2 inside the cell (the flops' D
+and SI) keep that port. The stubs follow three rules, so that every stub end
+is one the base drew or one clear of its neighbours:
+
+* A former tie pin's stub is taken as the base drew it (the prewire table).
+* Pins of one net whose V1 sit on one M2 track, joined there by one base wire
+  with no other net's pin between them, keep that wire whole as the first
+  pin's stub; the others leave the scratch route (two touching stubs of one
+  net stop the router, and two cut apart leave facing line ends under the
+  minimum area) and the splice draws their V1 and pad back onto the wire.
+* Any other pin's stub is the base net's M2 within 36 nm of its V1, cut apart
+  from other nets' stubs on the track. An end that the base did not draw must
+  keep the M2 end-to-end gap (31 nm) to a shape it faces and the corner gap
+  (20 nm on both axes, touching counted) and end-of-line keepout (31 nm ahead,
+  12.5 nm aside) to one it does not; otherwise the stub grows along the base
+  wire, 1 nm at a time, until it does or reaches the base wire's own end. The
+  stage lists the stubs grown and any end left unclear, which the sign-off
+  routing check then judges.
+
 The router therefore reaches every pin on M2 and draws no V1, and the splice
 puts back the base's V1 and stub under each pin. The step fails on
 a V1 drawn by the router, an open or unrouted changed net, or a held wire that

@@ -48,7 +48,7 @@ b1-four-state: $(B1_STAMP)
 # LAYOUT EDIT
 # The spare cells of the base's final database are connected by flow/eco_b1.tcl, and only
 # the nets whose pins changed are routed again, from the base's V1 places as M2 pins, with
-# every other wire held and compared with the base (flow/stub_flow.sh).
+# every other wire held and compared with the base (flow/b1_route.sh, flow/stub_b1.py).
 B1_LAYOUT_ENV := RESULTS=$(B1_RESULTS) REPORTS=$(B1_RESULTS)/reports ECO_BASE=$(RESULTS)/9_final.odb \
   ECO_INPUT=$(B1_RESULTS)/8_eco_edit.odb ECO_NETS=$(B1_RESULTS)/8_eco_nets.txt B1_NETLIST=$(B1_RESULTS)/1_synth.v \
   ECO_CELL_V1=$(CELL_V1)
@@ -65,8 +65,8 @@ $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt &: $(RESULTS)/9_final.
 
 $(B1_RESULTS)/8_eco.odb: $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt $(RESULTS)/9_final.odb $(CELL_V1) \
   $(RESULTS)/8_prewired.odb \
-  flow/stub_flow.sh flow/stub_shapes.py flow/stub_route.py flow/stub_route.tcl flow/eco_splice.py
-	flow/stub_flow.sh b1_route $(RESULTS)/9_final.odb $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt \
+  flow/b1_route.sh flow/stub_b1.py flow/stub_shapes.py flow/stub_route.py flow/stub_route.tcl flow/eco_splice.py
+	flow/b1_route.sh $(RESULTS)/9_final.odb $(B1_RESULTS)/8_eco_edit.odb $(B1_RESULTS)/8_eco_nets.txt \
 	  $(CELL_V1) $@ $(B1_RESULTS)/8_eco_stub $(RESULTS)/8_prewire/pins.json > $(B1_RESULTS)/logs/eco_route.log 2>&1 \
 	  || { tail -n 20 $(B1_RESULTS)/logs/eco_route.log; exit 1; }
 
