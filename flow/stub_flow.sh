@@ -45,9 +45,12 @@ case $stage in
       "$work/held.def" "$work/held_stubs.def" "$work/stub_masters.lef" "$work/pins.json" "$work/prepare.txt"
     stub_route "$work"
     python_step "$flow/stub_route.py" inside "$work/routed.odb" "$work/nets.txt" "$work/regions.json" 2000
+    # A tie pin that takes no stub (no legal place beside its neighbours) is reached by the
+    # router with a V1 of its own, which the V1 guard then checks against the cells' own V1.
     python_step "$flow/stub_route.py" splice "$work/prewired.odb" "$work/nets.txt" "$work/routed.odb" "$work/pins.json" \
-      "$work/wires_before.txt" "$output" "$work/splice.txt"
+      "$work/wires_before.txt" "$output" "$work/splice.txt" bare_pin_v1
     rm -f "$work/prewired.odb" "$work/routed.odb"
+    python_step "$flow/eco_splice.py" v1guard "$output" "$cell_v1" check
 
     # The stepping's frozen check fails on any of its spare outputs left without a stub.
     bare=0

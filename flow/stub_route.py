@@ -342,9 +342,28 @@ def encode(net, items, extra, tech):
     encoder.end()
 
 
+def bare_pin_v1(net, items, pins, tech):
+    """The router's V1 of a net, split into those on the M1 of a pin of that net that the table
+    leaves without base access (kind "none") and the others."""
+    bare = [rect for record in pins if record["net"] == net.getName() and record["kind"] == "none"
+            for rect in record["m1"]]
+    on_bare, other = [], []
+    for kind, owner, place in eco_splice.wire_shapes(net, items, tech):
+        if kind in ("tech_via", "via") and owner.getName() == "VIA12":
+            m1 = [rect for layer, rect in eco_splice.via_boxes(owner, place) if layer.getName() == "M1"]
+            inside = any(shapes.overlaps(rect, tuple(pin)) for rect in m1 for pin in bare)
+            (on_bare if inside else other).append(tuple(place))
+    return on_bare, other
+
+
 def splice(arguments):
-    """Edit database, changed nets, routed scratch, pin table, digests, output database, report."""
-    edit_path, names_path, routed_path, table_path, digests_path, output, report = arguments
+    """Edit database, changed nets, routed scratch, pin table, digests, output database, report, and
+    optionally 'bare_pin_v1': the router may then place a V1 on the M1 of a pin that the table
+    leaves without base access (the base's own stubs; the caller runs the V1 guard after)."""
+    edit_path, names_path, routed_path, table_path, digests_path, output, report = arguments[:7]
+    allow_bare = arguments[7:] == ["bare_pin_v1"]
+    if arguments[7:] and not allow_bare:
+        raise eco_splice.EcoError(f"splice: unknown option {arguments[7:]}")
     start = time.time()
     database, block = eco_splice.read_database(edit_path)
     tech = database.getTech()
@@ -357,15 +376,20 @@ def splice(arguments):
         for v1, stub in zip(record["v1"], record["stubs"]):
             extra.setdefault(record["net"], []).append((tuple(v1), stub))
     failures = []
+    allowed = []
     for name in names:
         routed = scratch.findNet(name)
         if routed is None or routed.getWire() is None:
             failures.append(f"{name} not routed")
             continue
         items = eco_splice.decode_wire(routed)
-        v1_routed = sum(1 for item in items if item[0] == "tech_via" and item[1] == "VIA12")
-        if v1_routed:
-            failures.append(f"{name}: the router placed {v1_routed} V1")
+        on_bare, other = bare_pin_v1(routed, items, pins, tech)
+        if not allow_bare:
+            other += on_bare
+            on_bare = []
+        allowed += [(name, place) for place in on_bare]
+        if other:
+            failures.append(f"{name}: the router placed {len(other)} V1")
         target = block.findNet(name)
         if target.getWire() is not None:
             odb.dbWire_destroy(target.getWire())
@@ -386,6 +410,8 @@ def splice(arguments):
         failures.append(f"held wires differ: {len(moved)} changed, {len(lost)} missing")
     odb.write_db(database, output)
     lines = [f"changed nets        {len(names)}",
+             f"router V1 on pins without base access {len(allowed)}"
+             + "".join(f"\n  router V1 {name} at {x} {y}" for name, (x, y) in allowed),
              f"open changed nets   {len(opens)}",
              f"held nets differing {len(moved) + len(lost)}",
              f"splice time         {time.time() - start:.0f} s",

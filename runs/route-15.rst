@@ -145,9 +145,9 @@ routing,drc,frozen,equiv,lvs -j 8`` (28 min) gives::
 The M2.S.6 markers and the three router markers at the former tie pins are
 gone, and the XOR through M1 against run 15's base still passes (19 layers
 equal). Five router markers remain at two pins that are not tie pins, where
-the stub is still grown along the base net's own M2: the D pin of
-``u_resampler.valid_frame`` (net ``_082502_``, a corner to the flop's own
-pin shape) and a pin of ``latched_lag_y[2]`` (a piece under the M2 minimum
+the stub is still grown along the base net's own M2: the QN pin of
+``u_resampler.valid_frame`` (net ``_082502_``, a corner to an M2 shape of
+the flop itself) and a pin of ``latched_lag_y[2]`` (a piece under the M2 minimum
 area with its end-of-line keepouts). A look at the two places in the copy's
 B1 database and run 15's base:
 
@@ -157,9 +157,10 @@ B1 database and run 15's base:
   router does not stop on a connectivity error, and the right-hand piece
   (171.459 to 171.491 um, 32 nm long) is under the M2 minimum area, with the
   gap's ends as end-of-line edges.
-* ``_082502_``'s stub on the flop's D pin was cut at 36 nm from its V1
+* ``_082502_``'s stub on the flop's QN pin was cut at 36 nm from its V1
   (170.901 um), where the base wire ran on to 170.460 um, and the new end
-  stands at a corner of the flop's own M2 pin shape.
+  stands 4 nm in x and 18 nm in y from a corner of an M2 shape of the flop
+  itself (the router names the instance).
 
 Both ends are new edges that the base did not have, so a fix keeps the base's
 wire between two same-net pins on a track and ends a cut stub only where the

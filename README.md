@@ -109,7 +109,7 @@ Open:
   Commit 649b536 takes those stubs as drawn; on a copy of run 15's B1 the
   drc, frozen, equiv and lvs checks then pass and the XOR stays clean, but
   the routing check still finds 5 markers at two pins that are not tie pins
-  (the D pin of ``u_resampler.valid_frame`` and a pin of
+  (the QN pin of ``u_resampler.valid_frame`` and a pin of
   ``latched_lag_y[2]``), whose stubs are still grown along the base net's M2
   (runs/route-15.rst).
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
