@@ -228,7 +228,11 @@ its ECO route and its final stage (``flow/stub_flow.sh prewire``):
 * The stage runs this edit on its own input to find the clusters that B1
   takes. Their tie-low nets are taken up, each tie pin takes a stub that is
   legal against its neighbours as a net of its own, and the tie nets are
-  routed again from the stubs with every other wire held.
+  routed again from the stubs with every other wire held. A tie pin with no
+  legal stub place is reached by the router with a V1 of its own (the splice
+  allows a router V1 there and nowhere else), and the V1 guard then checks
+  every V1 of the design against the cells' own; in B1 that pin's stub is
+  taken from the base's M2 like any other pin's.
 
 A prewired output counts as free in the edit, and its stub net takes the B1
 net's name. An earlier base without the stubs left 43 nets with V1 places
