@@ -49,7 +49,7 @@ asynchronous to each other. Each has a tree of its own from its pin on the
 south edge. The top's clock spine must deliver both pins with the latency
 that the block's views carry, so that the port budgets hold.
 
-The insertion and skew of the block's trees on run 13's final database,
+The insertion and skew of the block's trees on run 16's final database,
 with extracted parasitics and without derates, from ``make clock-check``
 (one session for each mode and corner; both modes give the same figures):
 
@@ -61,19 +61,19 @@ with extracted parasitics and without derates, from ``make clock-check``
      - tt
      - ff
    * - ``clk_core``
-     - 285.2 / 265.6, 63.0
-     - 235.3 / 211.2, 57.4
-     - 211.4 / 183.3, 56.2
+     - 285.9 / 266.5, 63.5
+     - 235.4 / 212.0, 57.3
+     - 211.4 / 184.2, 56.5
    * - ``clk_fabric``
-     - 140.8 / 135.2, 12.5
-     - 117.3 / 111.3, 12.4
-     - 106.2 / 99.9, 12.8
+     - 144.0 / 137.8, 12.1
+     - 120.0 / 113.8, 11.7
+     - 108.4 / 102.2, 11.8
 
 The port budgets count from the mean arrival at the port registers, so the
 spine's latency to each clock pin must match across the four copies within
 the top's own skew budget; the block's own targets (350 ps insertion, 80 ps
-skew at every corner) hold. The 12 macro clock pins arrive 43 ps ahead of the
-register mean down to 7 ps behind it at ss.
+skew at every corner) hold. The 12 macro clock pins arrive 44 ps ahead of the
+register mean down to 2 ps behind it at ss.
 
 Resets
 ------
@@ -98,7 +98,7 @@ The block is fed from the ASIC's top grid at M9 points on an array of 40 um
 pitch per rail, starting 20 um from the south and west edges, each point on
 the nearest M9 strap of its net. The sign-off configuration holds these
 points. The block's static drop must stay within 3% per rail from the feed
-points, and run 13's sign-off gives 2.04% on VDD and 2.29% on VSS. Its share of the chip's budget is this 3%, and the
+points, and run 16's sign-off gives 2.23% on VDD and 2.28% on VSS. Its share of the chip's budget is this 3%, and the
 top grid's drop to the feed points adds to it.
 
 The supply pins in the LEF are the M9 straps, 1.9 um wide at a 7.2 um pitch
@@ -137,7 +137,7 @@ block's internal clock delay from every arc and reports false misses.
 Not checked
 -----------
 
-* The read-back passed on run 13's views of both revisions, written by make
+* The read-back passed on run 16's views of both revisions, written by make
   from their final databases (``make views-check`` and ``make b1-views`` in
   make signoff); see the run records named in the README.
 * The Liberty models hold no derates. The 5% OCV and the macros' 10% derate

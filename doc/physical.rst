@@ -315,12 +315,12 @@ on the flow's mean, which is about 10 ps below the measured mean. The figures
 of each trial, at the tree stage and at global route, are in
 runs/clock-tree-trials.rst.
 
-Routed and extracted in run 13 (runs/route-13.rst), the tree
-gives clk_core 285.2 ps at the latest sink and 63.0 ps of skew at ss (mean
-265.6 ps), below
-the 315 ps that the placement estimate (every clock wire taken as M5) gave
-at global route; the difference was not traced level by level. The macros
-lead the register mean by -7 to 43 ps at ss on the final database.
+Routed and extracted in run 16 (runs/route-16.rst), the tree
+gives clk_core 285.9 ps at the latest sink and 63.5 ps of skew at ss (mean
+266.5 ps); run 13 gave 285.2 ps and 63.0 ps, below the 315 ps that the
+placement estimate (every clock wire taken as M5) gave at global route; the
+difference was not traced level by level. The macros lead the register mean
+by -2 to 44 ps at ss on run 16's final database.
 
 Stock builder
 ~~~~~~~~~~~~~

@@ -218,6 +218,16 @@ where a global route finished, else the placer's routability estimate.
      - router: 0 in the base; deck: 0 beyond stock classes in the base; IR 2.04% / 2.29%
      - 31,060 with the macros
      - route-15.rst
+   * - run 16
+     - 5427e52, moved to fbada9c during detailed route and to 5c265e1 before the prewire (make started again there)
+     - clean clone to GDS by make signoff with rows rounded down, the two tied drift_word bits under [[retimed]], B1 tie stubs as drawn and B1 stub ends kept clear; base SIGNOFF PASS (27 passed), B1 SIGNOFF PASS (28 passed), B1 frozen 8/8 and XOR through M1 pass
+     - +30.3 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - router: 0 in both; deck: 0 beyond stock classes in both; IR 2.23% / 2.28%
+     - 31,087 with the macros
+     - route-16.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf

@@ -7,10 +7,11 @@ run 8's GDS. Every session ran on copies of run 8's files (the GDS and final
 database of commit 1fc561a, the views written at commit 59eb078) in a
 scratch folder, with at most three threads. The scripts are
 ``scripts/xor_front.py``, ``flow/views.tcl`` and ``flow/endpoints.tcl``, and
-the top level in ``tests/top/``. No B1 GDS exists yet, so the XOR has been run
-only against copies of the base. On run 9 we found why the shift SDC left
-24,081 endpoints unconstrained when read alone, and changed how it is
-written, so that both modes now read alone as cleanly as sign-off reads them.
+the top level in ``tests/top/``. No B1 GDS existed then, so the XOR was run
+only against copies of the base (from run 15 on it compares the real B1).
+On run 9 the cause of the shift SDC leaving 24,081 endpoints unconstrained
+when read alone was found, and the way it is written changed, so that both
+modes now read alone as cleanly as sign-off reads them.
 
 XOR through M1
 --------------
@@ -591,10 +592,18 @@ TOP FLOORPLAN PASS, TOP TIMING PASS at ss, tt and ff. B1's model gives
 clk_core 203.5 to 272.8 ps at ss, the base's 203.4 to 272.7 ps
 (runs/route-11.rst).
 
+In run 16's ``make signoff`` (build of commit 5c265e1, runs/route-16.rst)
+the read-back passed on both revisions' views: SDC ALONE PASS in both modes,
+TOP FLOORPLAN PASS (309.744 x 193.590 um, 109 pins, 107 top nets routed with
+0 violations), TOP TIMING PASS at ss, tt and ff. The model gives clk_core
+205.6 to 276.2 ps at ss for both revisions; the tightest top-level slack is
+the scan_in hold at ff (36.7 ps) and the scan_out setup at ss (58.5 ps).
+
 What was not read or checked
 ----------------------------
 
-* No B1 GDS exists, so the XOR has not compared a real B1.
+* The XOR through M1 compared real B1 GDS files from run 15 on; the views'
+  read-back itself reads no GDS.
 * The SPEF was read only by the SDC check. The top level has no wires of its
   own in timing, and its routed nets were not extracted.
 * Shift mode was not timed at the top, because the Liberty models functional

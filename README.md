@@ -8,37 +8,59 @@ frame back by bilinear resampling, and accumulates multi-tau intensity
 correlations for every pixel. It is one flat ASAP7 block at 1.024 GHz with 12
 SRAM macros at the chosen six lag channels. The ASIC places four copies.
 
-![run 15, routed: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-15.png)
+![run 16, routed: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-16.png)
 
 ## Status
 
-Run 15 is the latest clean build (runs/route-15.rst). `make signoff THREADS=8
-SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` ran on a clean clone of commit 59f6f23,
-moved to 16a04cd during detailed route (no file read by the stages before
-the prewire changed), and built synthesis to GDS in 2 h 20 min. It is the
-first run with the delay lines' slots keeping their names in synthesis, the
-spare stubs drawn in the base and B1 routed from them. Neither revision is
-signed off by it:
+Run 16 is the latest clean build (runs/route-16.rst). `make signoff THREADS=8
+SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` ran on a clean clone of commit
+5427e52 with an empty `build/`; the clone was moved to fbada9c during
+detailed route (B1's stub files only) and to 5c265e1 when the prewire
+stage stopped on a tie pin without a stub place, and make was started again
+there, redoing the prewire and every stage after it and none before. The
+figures below are from that build, whose stages up to the ECO route are
+those of a clean run of 5c265e1 (their content stamps held).
 
-* Base: **SIGNOFF FAIL**, 25 checks passed, failed rtl and goals. The rtl
-  check finds no partner for two bits of the packet former's drift word,
-  which synthesis ties to 1; the die is 60,131 um2 against the frozen
-  60,000, because the floorplan rounded its row count up when the netlist
-  grew by 0.09%. Setup +47.2 ps, hold +4.3 ps (ff), IR 2.04% and 2.29%,
-  DRC, LVS and routing pass.
-* B1: **SIGNOFF FAIL**, 25 passed, failed routing (8 markers), drc (2 of
-  M2.S.6) and goals (the same die). Every [frozen] item passes, layer/M1
-  included, and the XOR through M1 is clean for the first time.
+* Base: **SIGNOFF PASS**, 27 checks passed, 7 not applicable. Setup +30.3
+  ps (ss), hold +4.6 ps (ff), IR 2.23% and 2.28%, die 59,963 um2 within the
+  frozen 60,000, DRC, LVS and routing pass.
+* B1: **SIGNOFF PASS**, 28 checks passed, 6 not applicable. Every [frozen]
+  item passes with 0 changes, layer/M1 included; 0 cells added, removed,
+  moved or resized; 0 V1 places added or dropped.
 * The project's clock, scan shift, four-state and floorplan checks and both
   revisions' views with their read-back pass.
 
-Commit 649b536 fixes each miss at its cause: the floorplan rounds its rows
-down (707 rows, die 59,963 um2 at the floorplan stage on run 15's netlist),
-the two tied drift-word bits are listed under [[retimed]] (`--only rtl` on
-run 15's build passes, 7 of 7), and B1 takes each tie pin's stub as the
-base drew it. No layout has been built with that commit yet, so the head
-needs one more make signoff. The base's last SIGNOFF PASS stands from run 13
-at commit 10e0b9c, in a second sign-off run after a configuration change.
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 5c265e1 as built in run 16:
+the base revision `lopperblade` and the metal-only stepping B1
+(`lopperblade-b1`), each **SIGNOFF PASS**. Commits after 5c265e1 change
+documents and records only. Release notes:
+
+* Function: the drift-compensated speckle correlator of doc/specification.rst
+  at six lag channels (12 SRAM macros), 1.024 GHz core and 800 MHz fabric
+  clocks, two modes (func, shift) with eight scan chains.
+* B1 adds the two changes of the specification's metal-only respin (a frame
+  whose integer shift reaches 4 in magnitude on either axis is neither
+  accumulated nor counted; a sticky status flag, read in the status packet
+  and cleared by reset) with 20 spare cells rewired on M2 and above: the
+  placement, the layers through M1 and the V1 places equal the base's
+  (eco/b1.patch, flow/eco_b1.tcl, doc/b1.rst).
+* Hand-off views for both revisions from `make views` and `make b1-views`:
+  GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and a resolved
+  SDC for each mode, read back by a small top level (runs/views-readback.rst).
+  doc/integration.rst gives what chip integration needs: port budgets, the
+  clock insertion the spine must match, resets, scan, the power feed and the
+  IR share, and what was not checked.
+* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (the
+  latter marks the 20 spares B1 uses).
+* Known limits: the macros have typical-only timing views, so figures on
+  their paths are estimates; the kit has no LVS device deck and no antenna
+  rules; the DRC deck ran on 124 of the die's 620 windows; the Liberty
+  models carry no derates. The open items below stay open in this release.
+* Release runs: `signoff run --release` on each revision, from the checkout
+  on run 16's build, were under way when this was written; their results
+  are not recorded yet (runs/route-16.rst).
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
@@ -56,7 +78,7 @@ Closed:
   doc/physical.rst.
 * Testbench, coverage and mutants: bench 16 of 16, coverage 100% of lines
   and branches, mutants 30 of 30 in the first draw and 19 of 20 in the
-  control draw (run 15's sign-off, both revisions). The control draw's
+  control draw (run 16's base sign-off). The control draw's
   survivor 102 is proved equivalent at the outputs of ``packet_unit`` by
   k-induction under the interface's minimum reset length
   (``scripts/mutant_proof.py``, runs/mutant-102.rst).
@@ -69,97 +91,99 @@ Closed:
 * Register names: synthesis keeps one register per slot of the delay lines
   (`memory_share -nowiden`, `memory_collect`, `memory_map`), so the rtl check
   matches them by name.
-* Clock trees by design: run 15 gives clk_core 279.4 / 227.6 / 203.0 ps
-  insertion and 60.0 / 51.7 / 50.0 ps skew at ss / tt / ff, both modes,
+* Clock trees by design: run 16 gives clk_core 285.9 / 235.4 / 211.4 ps
+  insertion and 63.5 / 57.3 / 56.5 ps skew at ss / tt / ff, both modes,
   macro clock pins included (`make clock-check`).
-* Static IR drop: 2.04% on VDD and 2.29% on VSS in run 15's sign-off (limit
+* Static IR drop: 2.23% on VDD and 2.28% on VSS in run 16's sign-off (limit
   3%). Over a macro each M8 strap runs on its own net's M4 pin row
   (runs/route-9c.rst, runs/ir-9.rst for the trace by layer).
-* Hold and slew: with the scan chains reordered by clock leaf, run 15 adds
-  1,860 hold cells at the tree, 184 at global route and 7 cells in the ECO.
-  Sign-off passes hold (+4.3 ps at ff) and slew at every corner in both
-  modes.
+* Hold and slew: with the scan chains reordered by clock leaf, run 16 adds
+  1,925 hold cells at the tree, 246 at global route and 10 cells in the ECO
+  (6 hold cells, 4 slew buffers). Sign-off passes hold (+4.6 ps at ff) and
+  slew at every corner in both modes.
 * ECO on the routed database: only the changed nets are routed, with every
-  other wire held (runs/eco-route.rst); in run 15, 12 nets in 131 s.
-* Spare stubs and B1 from them: the base draws a V1 and M2 stub on 2,250 of
-  2,261 free spare outputs and on the 99 tie pins of the clusters B1 takes;
-  B1 routes its 44 nets from the base's V1 places and adds or drops none
-  (305,299 in both). Its [frozen] table passes, layer/M1 included, and the XOR
-  through M1 is clean (run 15).
-* Project checks on run 15's final database: scan shift through 8 chains of
+  other wire held (runs/eco-route.rst); in run 16, 19 nets in 242 s.
+* Spare stubs and B1 from them: the base draws a V1 and M2 stub on 2,240 of
+  2,261 free spare outputs and on 98 of the 99 tie pins of the clusters B1
+  takes (the 99th is reached by a router V1 under the V1 guard); B1 routes
+  its 44 nets from the base's V1 places and adds or drops none (305,867 in
+  both), keeping each stub end one the base drew or one clear of its
+  neighbours (flow/stub_b1.py). Its [frozen] table passes, layer/M1
+  included, and the XOR through M1 is clean (run 16).
+* Project checks on run 16's final database: scan shift through 8 chains of
   18,758 flops, four-state, and the floorplan, scan, spare and SLVT check
   (9 of 9) pass.
 * Hand-off views, built by make for both revisions and read back by a small
   top level in OpenROAD and OpenSTA (`make views-check`, `make b1-views`),
-  pass on run 15 (runs/views-readback.rst).
+  pass on run 16 (runs/views-readback.rst).
 * Spare-cell maps for the base (doc/spare_cells.csv) and for B1
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
-  15's databases.
+  16's databases.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  7f7c67b in 16 min 13 s and 16a04cd in 16 min 28 s, both at THREADS=4 beside
-  other runs.
+  fbada9c in 16 min 55 s at THREADS=4 beside other runs (7f7c67b in 16 min
+  13 s before).
 
 Open:
 
-* Base sign-off at the head: run 15 failed on rtl and goals; the fixes of
-  commit 649b536 were checked on run 15's build and netlist but not in a
-  clean run.
-* B1 sign-off: run 15 failed on 8 router markers and 2 M2.S.6 markers at its
-  former tie pins, whose stubs the route grew along the base's tie route.
-  Commit 649b536 takes those stubs as drawn; on a copy of run 15's B1 the
-  drc, frozen, equiv and lvs checks then pass and the XOR stays clean, but
-  the routing check still finds 5 markers at two pins that are not tie pins
-  (the QN pin of ``u_resampler.valid_frame`` and a pin of
-  ``latched_lag_y[2]``), whose stubs are still grown along the base net's M2
-  (runs/route-15.rst).
+* Release 1.0 is declared on run 16, whose clone moved between commits (next
+  item), and the `--release` runs on its build are not yet recorded.
+* Run 16 is not one make invocation on one checkout: its clone moved from
+  5427e52 to fbada9c during detailed route and to 5c265e1 before make was
+  started again at the prewire. No stage before the prewire reads a changed
+  file and make redid none, but a single make signoff from a clean checkout
+  of the head has not been run (runs/route-16.rst).
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
-* Release 1.0 is not declared: neither revision gives SIGNOFF PASS at the
-  head.
-* `duplicates` finds the stub route's wire encoder (flow/stub_route.py) close
-  to flow/eco_splice.py's; they were not merged, since the run was under way.
+* `duplicates` pairs flow/b1_route.sh with the `b1_route` case of
+  flow/stub_flow.sh, which make no longer calls (nor flow/stub_route.py's
+  `prepare`, replaced by flow/stub_b1.py), and flow/stub_route.py's wire
+  encoder with flow/eco_splice.py's. Neither was merged: both files are
+  inputs of the prewire stage, so a change would have made run 16's build
+  differ from the head's.
 
 ## Targets and results
 
-Figures from run 15 (clean clone of 59f6f23, moved to 16a04cd before the
-prewire stage, runs/route-15.rst) unless the row says otherwise.
+Figures from run 16 (clean clone of 5427e52, moved to fbada9c during
+detailed route and to 5c265e1 before the prewire, runs/route-16.rst) unless
+the row says otherwise.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 15 sign-off |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 15 sign-off |
-| setup at SS | slack at least 0 | +47.2 ps (ss, func); every corner and mode passes | run 15 sign-off |
-| hold at SS, TT, FF | slack at least 0 | +25.7 / +15.6 / +4.3 ps at ss / tt / ff, both modes | run 15 sign-off |
-| hold buffers | as few as the tree allows | 1,860 at the tree, 184 at global route, 7 cells in the ECO | run 15 |
-| insertion delay | at most 350 ps | clk_core 279.4 / 227.6 / 203.0 ps at ss / tt / ff, both modes (extracted) | run 15, `make clock-check` |
-| skew | at most 80 ps | clk_core 60.0 / 51.7 / 50.0 ps; clk_fabric 9.7 / 9.1 / 9.3 ps | run 15, `make clock-check` |
-| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.9 x 191.2 um core (1.600:1), 53.5%, die 60,131 um2 (missed; 59,963 at the floorplan stage of 649b536) | run 15, scripts/check_floorplan.py and sign-off goals |
-| detailed route | no violation | 0; 0 after the ECO route and the V1 guard | run 15 |
-| static IR drop | at most 3% per rail | 2.04% VDD, 2.29% VSS | run 15 sign-off |
-| DRC | no class beyond a stock block's | passes; deck on 128 of 640 windows | run 15 sign-off |
-| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 15 sign-off |
-| SLVT share | at most 32% of cells | 1.3% of 100,727 cells | run 15, scripts/check_floorplan.py |
-| spare cells | at least 2%, within 30 um | 2.64% of 100,727 instances, 18.0 um | run 15, scripts/check_floorplan.py |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 15 |
-| power | (reported) | 100.1 mW | run 15 sign-off |
-| cells | about 52,000 (plan estimate) | 98,667 at synthesis, corrected in doc/physical.rst | run 15 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, failed rtl and goals; lock N/A in the run's clone, `signoff lock` passes in the checkout | run 15 |
+| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 16 sign-off |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 16 sign-off |
+| setup at SS | slack at least 0 | +30.3 ps (ss, func); every corner and mode passes | run 16 sign-off |
+| hold at SS, TT, FF | slack at least 0 | +16.0 / +11.5 / +4.6 ps at ss / tt / ff, both modes | run 16 sign-off |
+| hold buffers | as few as the tree allows | 1,925 at the tree, 246 at global route, 6 in the ECO | run 16 |
+| insertion delay | at most 350 ps | clk_core 285.9 / 235.4 / 211.4 ps at ss / tt / ff, both modes (extracted) | run 16, `make clock-check` |
+| skew | at most 80 ps | clk_core 63.5 / 57.3 / 56.5 ps; clk_fabric 12.1 / 11.7 / 11.8 ps | run 16, `make clock-check` |
+| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 53.7%, die 59,963 um2 | run 16, scripts/check_floorplan.py and sign-off goals |
+| detailed route | no violation | 0; 0 after the ECO route, the V1 guard and the prewire | run 16 |
+| static IR drop | at most 3% per rail | 2.23% VDD, 2.28% VSS | run 16 sign-off |
+| DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | run 16 sign-off |
+| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 16 sign-off |
+| SLVT share | at most 32% of cells | 1.3% of 101,018 cells | run 16, scripts/check_floorplan.py |
+| spare cells | at least 2%, within 30 um | 2.63% of 101,018 instances, 17.8 um | run 16, scripts/check_floorplan.py |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 16 |
+| power | (reported) | 100.3 mW | run 16 sign-off |
+| cells | about 52,000 (plan estimate) | 98,667 at synthesis, corrected in doc/physical.rst | run 16 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed; lock N/A in the run's clone, `signoff lock` passes in the checkout | run 16 |
 
-B1 (run 15's B1 edit in the same make signoff):
+B1 (run 16's B1 edit in the same make signoff):
 
 | target | requirement | measured |
 |---|---|---|
 | equivalence with the B1 RTL | proved | passes |
 | cells added, removed, moved, resized | none | 0, 0, 0, 0 (44 nets routed again, 63 counted with the tie nets) |
 | placement, base layers, pins, outline | as the base | 0 changes each |
-| layers through M1 | as the base | 0 changes; XOR through M1: 19 layers equal |
-| setup and hold | slack at least 0 | +47.1 ps, +4.3 ps |
-| static IR drop | at most 3% per rail | 2.29% (worst rail) |
-| DRC | no class beyond a stock block's | 2 markers of M2.S.6 at former tie pins (fix in 649b536) |
-| routing rules | no violation | 8 markers at former tie pins (fix in 649b536) |
+| layers through M1 | as the base | 0 changes (layer/M1); XOR through M1: 19 layers equal |
+| V1 places | as the base | 305,867 in both, 0 added, 0 dropped |
+| setup and hold | slack at least 0 | +30.3 ps, +4.6 ps |
+| static IR drop | at most 3% per rail | 2.28% (worst rail) |
+| DRC | no class beyond a stock block's | passes |
+| routing rules | no violation | passes (0 violations) |
 | LVS | clean | passes |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, failed routing, drc, goals |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed |
 
 ## Layout of the repository
 
