@@ -120,8 +120,8 @@ Closed:
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
   16's databases.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  fbada9c in 16 min 55 s at THREADS=4 beside other runs (7f7c67b in 16 min
-  13 s before).
+  c3ca986 in 16 min 6 s and fbada9c in 16 min 55 s, both at THREADS=4 beside
+  other runs.
 
 Open:
 
