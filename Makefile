@@ -54,8 +54,10 @@ export HOLD_MARGIN ?= 10
 # The ECO on the routed database mends hold to this margin, in ps, with extracted parasitics.
 export ECO_HOLD_MARGIN ?= 4
 
-# The flow lets the resizer buffer scan_en and repair its paths; sign-off holds it per mode.
+# The flow lets the resizer buffer scan_en and repair its paths; sign-off holds it per mode,
+# so the sign-off command runs without the variable (constraints/func.sdc reads it).
 export SCAN_ENABLE_FREE := 1
+SIGNOFF := env -u SCAN_ENABLE_FREE signoff
 
 DESIGN_FIELD = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))'))
 RTL_FILES := $(call DESIGN_FIELD,files)
@@ -333,9 +335,9 @@ SIGNOFF_CONFIG := signoff/lopperblade.toml
 ci:
 	python3 tests/model/test_model.py
 	tests/formal/run.sh $(BUILD)/formal/accept_flag
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	$(MAKE) ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/4_gpl.odb
 
 # SPARE-CELL MAP
@@ -368,7 +370,7 @@ signoff:
 	echo "SIGNOFF BRANCHES PASSED: $(SIGNOFF_BRANCHES)"
 
 signoff-base:
-	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full \
 	  || { echo "FAIL signoff run $(SIGNOFF_CONFIG)"; echo $@ >> $(BUILD)/signoff/failed_branches; exit 1; }
 
 signoff-checks:
@@ -386,7 +388,7 @@ signoff-b1:
 	for check in b1-layout b1-four-state; do \
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \
 	done; \
-	signoff run $(B1_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 \
+	$(SIGNOFF) run $(B1_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 \
 	  || { echo "FAIL signoff run $(B1_CONFIG)"; failed=1; }; \
 	for check in b1-xor b1-views; do \
 	  $(MAKE) $$check || { echo "FAIL make $$check"; failed=1; }; \

@@ -38,7 +38,7 @@ b1-cases: $(B1_STAMP)
 
 # FUNCTION SIGN-OFF
 b1-function: $(B1_STAMP)
-	signoff run $(B1_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	$(SIGNOFF) run $(B1_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(BUILD)/signoff/b1_function
 
 # FOUR-STATE RESET CHECK
@@ -82,7 +82,7 @@ $(B1_RESULTS)/9_final.gds: $(B1_RESULTS)/9_final.def flow/stream_gds.py
 # LAYOUT SIGN-OFF
 # Equivalence with the B1 netlist, the [frozen] table and its goals, and LVS of the GDS.
 b1-layout-check: b1-layout
-	signoff run $(B1_CONFIG) -D build=$(BUILD) --only equiv,frozen,goals,lvs -j $(THREADS) \
+	$(SIGNOFF) run $(B1_CONFIG) -D build=$(BUILD) --only equiv,frozen,goals,lvs -j $(THREADS) \
 	  --out $(BUILD)/signoff/b1_layout
 
 # HAND-OFF VIEWS
