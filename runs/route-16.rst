@@ -158,9 +158,35 @@ Release runs
 A first ``signoff run --release`` on the base, started beside the sign-off
 branches, was stopped by the out-of-memory killer (which took the run's own
 process, set to be taken first) at 06:24. Both release runs were started
-again from the checkout, which holds the locked limits, on this run's build:
-the base at 07:30 and B1 at 07:40, each with 3 checks at a time. Their
-results are not in this record yet.
+again from the checkout, which holds the locked limits, on this run's build
+(``signoff run signoff/<name>.toml -D build=<run 16> -j 3 --release``), the
+base at 07:30 (98 min) and B1 at 07:40 (about 100 min)::
+
+    SIGNOFF FAIL lopperblade (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lopperblade-b1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but record passes in both, lock included, with the same setup
+(+30.3 ps), hold (+4.6 ps), IR (2.28% worst rail), DRC, routing and LVS
+results as the make sign-off. Record fails on three figures::
+
+    fail excepted_endpoints: 600, recorded as 39912 (within 0.02)
+    fail exceptions: 10, recorded as 11 (within 0.02)
+    fail timed_endpoints: 79370, recorded as 99026 (within 1.98e+03)
+
+The cause is in the Makefile, not in the build: it exports
+``SCAN_ENABLE_FREE=1`` for the flow stages, and make's ``signoff run``
+inherited it, so constraints/func.sdc took its flow branch in sign-off
+(scan_en free, with a set_max_delay of one core period and no hold check)
+instead of the case analysis to 0 that its comment gives for sign-off. The
+release runs, started from a shell without the variable, held scan_en at 0
+in func mode, which removes the scan_en exceptions and the scan enable pins'
+endpoints. The timing checks pass both ways. Commit b06da04 runs the sign-off
+command from make through ``env -u SCAN_ENABLE_FREE``, so that make's
+sign-off and a run from a shell read the same constraints, and the three
+figures of both revisions were recorded again from this run's build
+(``--only exceptions,constrained --record``), under way when this was
+written. The release runs were
+not repeated in this session.
 
 Not run or not checked
 ----------------------

@@ -35,7 +35,8 @@ those of a clean run of 5c265e1 (their content stamps held).
 Release 1.0 is the design and flow of commit 5c265e1 as built in run 16:
 the base revision `lopperblade` and the metal-only stepping B1
 (`lopperblade-b1`), each **SIGNOFF PASS**. Commits after 5c265e1 change
-documents and records only. Release notes:
+documents and records, and the environment in which make calls the sign-off
+command (b06da04), not the flow. Release notes:
 
 * Function: the drift-compensated speckle correlator of doc/specification.rst
   at six lag channels (12 SRAM macros), 1.024 GHz core and 800 MHz fabric
@@ -59,8 +60,12 @@ documents and records only. Release notes:
   rules; the DRC deck ran on 124 of the die's 620 windows; the Liberty
   models carry no derates. The open items below stay open in this release.
 * Release runs: `signoff run --release` on each revision, from the checkout
-  on run 16's build, were under way when this was written; their results
-  are not recorded yet (runs/route-16.rst).
+  on run 16's build, pass every check but record (base 28 passed, B1 29,
+  lock included). Record failed on three constraint figures, because make's
+  sign-off had inherited the flow's `SCAN_ENABLE_FREE` and timed scan_en
+  free in func mode; commit b06da04 runs sign-off without it, and the
+  figures are being recorded again (runs/route-16.rst). The release runs have not been
+  repeated since, so neither revision has a passing `--release` run.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
@@ -120,13 +125,16 @@ Closed:
   (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
   16's databases.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  c3ca986 in 16 min 6 s and fbada9c in 16 min 55 s, both at THREADS=4 beside
-  other runs.
+  b06da04 in 18 min 37 s, c3ca986 in 16 min 6 s and fbada9c in 16 min 55 s,
+  all at THREADS=4 beside other runs.
 
 Open:
 
 * Release 1.0 is declared on run 16, whose clone moved between commits (next
-  item), and the `--release` runs on its build are not yet recorded.
+  item). The `--release` runs on its build failed on record only (above);
+  after the fix of b06da04 they need to run again. make's sign-off in run 16
+  timed scan_en free in func mode, which the SDC meant for the flow only; the
+  release runs timed the intended constraints and every timing check passed.
 * Run 16 is not one make invocation on one checkout: its clone moved from
   5427e52 to fbada9c during detailed route and to 5c265e1 before make was
   started again at the prewire. No stage before the prewire reads a changed
