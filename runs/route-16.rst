@@ -182,11 +182,13 @@ release runs, started from a shell without the variable, held scan_en at 0
 in func mode, which removes the scan_en exceptions and the scan enable pins'
 endpoints. The timing checks pass both ways. Commit b06da04 runs the sign-off
 command from make through ``env -u SCAN_ENABLE_FREE``, so that make's
-sign-off and a run from a shell read the same constraints, and the three
-figures of both revisions were recorded again from this run's build
-(``--only exceptions,constrained --record``), under way when this was
-written. The release runs were
-not repeated in this session.
+sign-off and a run from a shell read the same constraints. The three
+figures of both revisions were then recorded again from this run's build in
+the checkout (``signoff run signoff/<name>.toml -D build=<run 16> --only
+exceptions,constrained --record -j 4``, 20 and 19 min): exceptions and
+constrained pass, 79,370 (B1 79,372) timed endpoints, 10 exceptions, 600
+excepted endpoints, now in runs/signoff.csv. The release runs were not
+repeated in this session.
 
 Not run or not checked
 ----------------------

@@ -4,28 +4,28 @@ lopperblade,bench_latency_cycles,241
 lopperblade,cell_area_um2,15994.3
 lopperblade,core_area_um2,58302.4
 lopperblade,die_area_um2,59963.3
-lopperblade,excepted_endpoints,39912
-lopperblade,exceptions,11
+lopperblade,excepted_endpoints,600
+lopperblade,exceptions,10
 lopperblade,hold_slack_ns,0.004587
 lopperblade,max_delays_ns,0.976562
 lopperblade,period_ns,0.976562
 lopperblade,power_mw,100.304
 lopperblade,setup_slack_ns,0.030302
 lopperblade,synth_cells,98667
-lopperblade,timed_endpoints,99026
+lopperblade,timed_endpoints,79370
 lopperblade,wire_length_um,666723
 lopperblade-b1,bench_frame_cycles,512
 lopperblade-b1,bench_latency_cycles,241
 lopperblade-b1,cell_area_um2,15994.3
 lopperblade-b1,core_area_um2,58302.4
 lopperblade-b1,die_area_um2,59963.3
-lopperblade-b1,excepted_endpoints,39912
-lopperblade-b1,exceptions,11
+lopperblade-b1,excepted_endpoints,600
+lopperblade-b1,exceptions,10
 lopperblade-b1,hold_slack_ns,0.004587
 lopperblade-b1,max_delays_ns,0.976562
 lopperblade-b1,period_ns,0.976562
 lopperblade-b1,power_mw,100.321
 lopperblade-b1,setup_slack_ns,0.030302
 lopperblade-b1,synth_cells,98530
-lopperblade-b1,timed_endpoints,99028
+lopperblade-b1,timed_endpoints,79372
 lopperblade-b1,wire_length_um,667188

@@ -63,8 +63,8 @@ command (b06da04), not the flow. Release notes:
   on run 16's build, pass every check but record (base 28 passed, B1 29,
   lock included). Record failed on three constraint figures, because make's
   sign-off had inherited the flow's `SCAN_ENABLE_FREE` and timed scan_en
-  free in func mode; commit b06da04 runs sign-off without it, and the
-  figures are being recorded again (runs/route-16.rst). The release runs have not been
+  free in func mode; commit b06da04 runs sign-off without it, and the three
+  figures were recorded again from run 16's build (runs/route-16.rst). The release runs have not been
   repeated since, so neither revision has a passing `--release` run.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
