@@ -12,7 +12,7 @@ SRAM macros at the chosen six lag channels. The ASIC places four copies.
 
 ## Status
 
-Run 16 is the latest clean build (runs/route-16.rst). `make signoff THREADS=8
+Run 16 is the latest build (runs/route-16.rst). `make signoff THREADS=8
 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record` ran on a clean clone of commit
 5427e52 with an empty `build/`; the clone was moved to fbada9c during
 detailed route (B1's stub files only) and to 5c265e1 when the prewire
@@ -29,6 +29,9 @@ those of a clean run of 5c265e1 (their content stamps held).
   moved or resized; 0 V1 places added or dropped.
 * The project's clock, scan shift, four-state and floorplan checks and both
   revisions' views with their read-back pass.
+* make's sign-off in run 16 timed scan_en free in func mode (an environment
+  variable meant for the flow, fixed in b06da04); the release runs below
+  timed the intended constraints, and every check but record passed there.
 
 ## Release 1.0
 
@@ -64,8 +67,9 @@ command (b06da04), not the flow. Release notes:
   lock included). Record failed on three constraint figures, because make's
   sign-off had inherited the flow's `SCAN_ENABLE_FREE` and timed scan_en
   free in func mode; commit b06da04 runs sign-off without it, and the three
-  figures were recorded again from run 16's build (runs/route-16.rst). The release runs have not been
-  repeated since, so neither revision has a passing `--release` run.
+  figures were recorded again from run 16's build (runs/route-16.rst). The
+  release runs have not been repeated since, so neither revision has a
+  passing `--release` run.
 
 RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
 From here on an RTL change needs a reason from a report, a review or a failing
