@@ -6,8 +6,17 @@ THREADS ?= 8
 SDC_FILES ?= constraints/func.sdc
 CLOCK_PERIOD_PS ?= 976.5625
 
-RESULTS := $(BUILD)/$(DESIGN)
-B1_RESULTS := $(BUILD)/$(DESIGN)_b1
+# A configuration other than the base (derivative/l8.mk) names its own build folders, its
+# macro count, its detailed route's thread count and the stamp of its patched sources.
+# Each default is the base's, so the base's stages read the same inputs as before.
+RESULTS_NAME ?= $(DESIGN)
+MACRO_COUNT ?= 12
+ROUTE_THREADS ?= $(THREADS)
+SOURCE_STAMP ?=
+SOURCES_FILE ?= signoff/lopperblade.sources.toml
+
+RESULTS := $(BUILD)/$(RESULTS_NAME)
+B1_RESULTS := $(BUILD)/$(RESULTS_NAME)_b1
 LOGS := $(RESULTS)/logs
 REPORTS := $(RESULTS)/reports
 STAMPS := $(RESULTS)/stamps
@@ -86,19 +95,22 @@ picture: $(REPORTS)/5_dpl.png
 # CONTENT STAMPS
 # A stage reruns only when the hash of its inputs changes, never on file dates alone.
 # The new hash goes to a file of the shell's own, so that the sign-off branches, which
-# run side by side, can look at the same stamp without racing.
+# run side by side, can look at the same stamp without racing. The stamps are written
+# under make -n too ('+'), so that a dry run lists only the stages whose inputs changed.
 define stamp
-	@mkdir -p $(@D) $(LOGS) $(REPORTS)
-	@new=$@.new.$$$$; { sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $$new \
+	@+mkdir -p $(@D) $(LOGS) $(REPORTS)
+	@+new=$@.new.$$$$; { sha256sum $(1) | sed 's| .*/| |'; echo '$(2)'; } > $$new \
 	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
-$(STAMPS)/synth.sha256: FORCE
+$(STAMPS)/synth.sha256: $(SOURCE_STAMP) FORCE
 	$(call stamp,flow/synth.tcl flow/abc.script $(DESIGN_JSON) $(RTL_FILES),$(LAG_CHANNELS) $(CLOCK_PERIOD_PS) $(DONT_USE) $(LIBERTY_FILES))
 
+# The netlist must hold the configuration's macros, or the flow stops here.
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
+	python3 scripts/macro_count.py $@ $(MACRO_COUNT) $(MACROS)
 
 # FLOORPLAN
 FLOORPLAN_HOOKS := $(wildcard flow/scan_swap.tcl)
@@ -119,7 +131,7 @@ $(RESULTS)/3_pdn.odb: $(STAMPS)/pdn.sha256
 # FEED POINTS
 # The sign-off configuration's supply feed points are generated from the grid and committed.
 power-sources: $(RESULTS)/3_pdn.odb scripts/power_sources.py
-	openroad -python -exit scripts/power_sources.py $< signoff/lopperblade.sources.toml
+	openroad -python -exit scripts/power_sources.py $< $(SOURCES_FILE)
 
 # GLOBAL PLACEMENT
 PLACE_HOOKS := $(wildcard flow/spares.tcl flow/scan_stitch.tcl)
@@ -153,10 +165,10 @@ $(RESULTS)/7_grt.odb: $(STAMPS)/global_route.sha256
 
 # DETAILED ROUTE
 $(STAMPS)/detail_route.sha256: $(RESULTS)/7_grt.odb FORCE
-	$(call stamp,$< $(RESULTS)/7_grt.guide flow/platform.tcl flow/detail_route.tcl,$(THREADS))
+	$(call stamp,$< $(RESULTS)/7_grt.guide flow/platform.tcl flow/detail_route.tcl,$(ROUTE_THREADS))
 
 $(RESULTS)/8_route.odb: $(STAMPS)/detail_route.sha256
-	$(call OPENROAD_SCRIPT,detail_route)
+	THREADS=$(ROUTE_THREADS) $(call OPENROAD_SCRIPT,detail_route)
 
 # ECO ON THE ROUTED DATABASE
 # A timing session with extracted parasitics plans the slew and hold edits. The edit session
@@ -286,8 +298,11 @@ views-check: views
 # FOUR-STATE RESET CHECK
 .PHONY: four-state
 
+# FOUR_STATE_RTL names a patched copy of the RTL (the derivative's); empty means rtl/.
+FOUR_STATE_RTL ?=
+
 four-state:
-	python3 scripts/four_state.py
+	python3 scripts/four_state.py $(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL))
 
 # CLOCK TREE MEASUREMENT
 # One session for each mode and corner, since one session with several corners mixes their
@@ -327,18 +342,23 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(RESULTS)/scan_shift
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and the lock first, then the flow through global
-# placement with its own checks, the early sign-off run on that database, and
-# the floorplan and scan targets.
-SIGNOFF_CONFIG := signoff/lopperblade.toml
+# The bench, its mutants and the lock first, then the eight-channel derivative's lock,
+# design and bench; then the flows of both configurations through global placement, side
+# by side, with their own checks, the early sign-off run on each placed database, and the
+# floorplan and scan targets of each (the derivative's held to its derived outline).
+SIGNOFF_CONFIG ?= signoff/lopperblade.toml
 
 ci:
 	python3 tests/model/test_model.py
 	tests/formal/run.sh $(BUILD)/formal/accept_flag
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	$(MAKE) ci-flow
+	$(MAKE) l8-source
+	$(SIGNOFF) run $(L8_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_l8_function
+	$(MAKE) -j 2 ci-flow l8-ci-flow
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_early
+	$(SIGNOFF) run $(L8_CONFIG) -D build=$(BUILD) --early $(L8_RESULTS)/4_gpl.odb -j $(THREADS) --out $(BUILD)/signoff/ci_l8_early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/4_gpl.odb
+	openroad -python -exit scripts/check_floorplan.py $(L8_RESULTS)/4_gpl.odb --macros 14 --die $(L8_DIE)
 
 # SPARE-CELL MAP
 # doc/spare_cells.csv is generated from the final database and committed.
@@ -410,6 +430,7 @@ $(REPORTS)/9_final.png: $(RESULTS)/9_final.def flow/picture.py
 clean:
 	rm -rf $(RESULTS)
 include eco/b1.mk
+include derivative/l8.mk
 
 # B1 XOR THROUGH M1
 .PHONY: b1-xor

@@ -10,36 +10,153 @@ floorplan and grid are in the physical design note.
 Ports and budgets
 -----------------
 
-Port budgets count from the mean clock arrival at the port registers, at the
-slow corner, with a BUFx4 driver and a 10 fF load.
+A port budget is the outside delay, the time that the top level takes
+between the block's pin and a register of its own. For an input it runs from
+the launching clock edge to the pin, and for an output from the pin to the
+capturing register, whose setup is part of it. Both count from the mean
+arrival of the port's clock at the block's registers, not from the clock
+pin. The block's share is what remains of the period after the outside delay
+and the setup uncertainty. Sign-off timed that share at ss, tt and ff with
+the 5% OCV derates, a BUFx4_ASAP7_75t_R driver on every input and 10 fF on
+every output.
 
-.. list-table::
+At an input the share runs from the pin to the capturing register and
+contains that register's setup time. At an output it runs from the launching
+edge to the pin and contains the launching register's clock-to-output delay.
+A port register whose clock arrives early (at an input) or late (at an
+output) against the mean also loses the difference from the share, and
+sign-off holds the port registers close to the mean. ``res_ready`` has no
+port flop, so its share ends at the output register whose next load it
+selects.
+
+In the hand-off constraints each budget is a ``set_input_delay`` or
+``set_output_delay`` with ``-max`` at the outside delay and ``-min 0``,
+against ``-clock clk_core`` or ``-clock clk_fabric`` with a
+``-reference_pin`` at the clock pin of the register nearest the mean arrival
+(chosen at ss). The Liberty models carry only the block's side. An input has
+``setup_rising`` and ``hold_rising`` checks and an output a ``rising_edge``
+arc, each related to its clock pin, and each clock pin has a
+``min_clock_tree_path`` and a ``max_clock_tree_path``. A top level that times
+with the models adds the middle of those two to an input delay and takes it
+off an output delay, as the read-back in Views below does.
+
+The figures below are those of the func mode's and the shift mode's
+constraints. The 440, 560 and 600 ps of the pixel and result ports are the
+specification's port limits, which sign-off holds those constraints to, and
+the scan ports' delays are the project's own. The setup uncertainty is 3% of
+the period (29.3 ps on ``clk_core``, 37.5 ps on ``clk_fabric`` in the func
+mode, 300 ps on both clocks in the shift mode).
+
+.. list-table:: Functional mode (``clk_core`` 976.5625 ps, ``clk_fabric`` 1,250 ps)
    :header-rows: 1
 
    * - ports
      - edge
-     - clock
-     - budget inside the block
+     - timed against
+     - outside delay, max / min
+     - block's share for setup
    * - ``px_valid``, ``px_data``
      - west, middle
      - ``clk_core``
-     - 440 ps from the clock edge to the register
+     - input delay 440 / 0 ps
+     - 976.5625 - 440 - 29.3 = 507.26 ps, pin to capturing register
+   * - ``scan_in[0]`` to ``[6]``
+     - south, middle
+     - ``clk_core``
+     - input delay 440 / 0 ps
+     - 976.5625 - 440 - 29.3 = 507.26 ps, pin to capturing register
+   * - ``scan_out[0]`` to ``[6]``
+     - south, middle
+     - ``clk_core``
+     - output delay 600 / 0 ps
+     - 976.5625 - 600 - 29.3 = 347.26 ps, launching edge to pin
    * - ``res_ready``
      - east, middle
      - ``clk_fabric``
-     - 560 ps
+     - input delay 560 / 0 ps
+     - 1,250 - 560 - 37.5 = 652.5 ps, pin to capturing register
+   * - ``scan_in[7]``
+     - south, middle
+     - ``clk_fabric``
+     - input delay 560 / 0 ps
+     - 1,250 - 560 - 37.5 = 652.5 ps, pin to capturing register
    * - ``res_valid``, ``res_data``, ``res_last``
      - east, middle
      - ``clk_fabric``
-     - 600 ps from the clock edge to the port
-   * - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``
+     - output delay 600 / 0 ps
+     - 1,250 - 600 - 37.5 = 612.5 ps, launching edge to pin
+   * - ``scan_out[7]``
      - south, middle
-     - 
-     - 
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_fabric``
+     - output delay 600 / 0 ps
+     - 1,250 - 600 - 37.5 = 612.5 ps, launching edge to pin
+   * - ``scan_en``
      - south, middle
-     - both, at 100 MHz in shift
-     - 2.5 ns in shift, 440 and 600 ps in functional mode
+     - none, held at 0
+     - none
+     - not timed
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - south, middle
+     - none, asynchronous
+     - none
+     - 976.5625 ps from the pin to the reset synchronizers and the first
+       flops behind them, clock latency ignored, no hold check
+   * - ``clk_core``, ``clk_fabric``
+     - south, middle
+     - clock sources
+     - none
+     - none
+
+.. list-table:: Shift mode (both clocks 10,000 ps)
+   :header-rows: 1
+
+   * - ports
+     - timed against
+     - outside delay, max / min
+     - block's share for setup
+   * - ``scan_in[0]`` to ``[6]``
+     - ``clk_core``
+     - input delay 2,500 / 0 ps
+     - 10,000 - 2,500 - 300 = 7,200 ps, pin to capturing register
+   * - ``scan_out[0]`` to ``[6]``
+     - ``clk_core``
+     - output delay 2,500 / 0 ps
+     - 10,000 - 2,500 - 300 = 7,200 ps, launching edge to pin
+   * - ``scan_in[7]``
+     - ``clk_fabric``
+     - input delay 2,500 / 0 ps
+     - 10,000 - 2,500 - 300 = 7,200 ps, pin to capturing register
+   * - ``scan_out[7]``
+     - ``clk_fabric``
+     - output delay 2,500 / 0 ps
+     - 10,000 - 2,500 - 300 = 7,200 ps, launching edge to pin
+   * - ``px_valid``, ``px_data``
+     - ``clk_core``
+     - input delay 440 / 0 ps
+     - 10,000 - 440 - 300 = 9,260 ps, pin to capturing register
+   * - ``res_ready``
+     - ``clk_fabric``
+     - input delay 560 / 0 ps
+     - 10,000 - 560 - 300 = 9,140 ps, pin to capturing register
+   * - ``res_valid``, ``res_data``, ``res_last``
+     - ``clk_fabric``
+     - output delay 600 / 0 ps
+     - 10,000 - 600 - 300 = 9,100 ps, launching edge to pin
+   * - ``scan_en``
+     - none, held at 1
+     - none
+     - bounded to one core period at the clock gates in the hand-off
+       constraints (Views below)
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - none, asynchronous
+     - none
+     - as in functional mode
+
+Hold has the same terms in both modes. Every minimum outside delay is 0 and
+the hold uncertainty is 8 ps on both clocks. At an input the data must
+therefore take at least the capturing register's hold time plus 8 ps from
+the pin to that register, and at an output the pin must not change until
+8 ps after the launching edge at the mean arrival.
 
 Clocks
 ------

@@ -2,22 +2,26 @@
 # The frozen RTL, model, case generator and testbench are copied and eco/b1.patch is
 # applied to the copy, so the base still builds from the sources as they stand.
 # eco/lopperblade_b1.json names the copy under build/, so B1 targets need BUILD=build.
-B1_BUILD := $(BUILD)/b1
+# A derivative (derivative/l8.mk) patches its own copy instead: B1_ORIGIN names the copy
+# that B1's patch is applied on, and B1_BUILD the folder of the result.
+B1_BUILD ?= $(BUILD)/b1
+B1_ORIGIN ?= .
+B1_ORIGIN_STAMP ?=
 B1_SOURCE := $(B1_BUILD)/src
 B1_STAMP := $(B1_BUILD)/patch.stamp
 B1_CONFIG := signoff/lopperblade_b1.toml
-B1_COPIED := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)
-B1_RTL_FILES := $(RTL_FILES:%=$(B1_SOURCE)/%)
+B1_COPIED := $(wildcard $(B1_ORIGIN)/rtl/*.sv $(B1_ORIGIN)/model/*.py $(B1_ORIGIN)/tb/*.sv $(B1_ORIGIN)/tb/models/*.sv)
+B1_RTL_FILES := $(patsubst %,$(B1_SOURCE)/%,$(patsubst $(B1_ORIGIN)/%,%,$(RTL_FILES)))
 
 .PHONY: b1-source b1-synth b1-cases b1-function b1-four-state
 
 # PATCHED COPY
 b1-source: $(B1_STAMP)
 
-$(B1_STAMP): eco/b1.patch $(B1_COPIED)
+$(B1_STAMP): eco/b1.patch $(B1_COPIED) $(B1_ORIGIN_STAMP)
 	rm -rf $(B1_SOURCE)
 	mkdir -p $(B1_SOURCE)
-	cp -r rtl model tb $(B1_SOURCE)/
+	cp -r $(B1_ORIGIN)/rtl $(B1_ORIGIN)/model $(B1_ORIGIN)/tb $(B1_SOURCE)/
 	patch -p1 -s -d $(B1_SOURCE) < eco/b1.patch
 	touch $@
 

@@ -86,7 +86,6 @@ other::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 89 s
     PASS  design       14 of 14 items passed, 98 s
     PASS  structure    6 of 6 items passed, 103 s
@@ -121,6 +120,9 @@ other::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lopperblade: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock line of the listing is left out. The tool found no locked limits
+beside the clone's checkout, so the lock item was not judged in this run.
 
 The base gives SIGNOFF PASS after 83 min 41 s, with 27 checks passed and
 the deck's V1.S.2 rule clean. Figures from its ``report.json``: setup

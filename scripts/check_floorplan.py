@@ -20,6 +20,7 @@ SLVT_SHARE = 0.32
 CHAINS = 8
 CORE_CHAINS = 7
 SIGNAL_LAYERS = ("M1", "M7")
+DIE_TOLERANCE_UM = 0.5  # about two rows, or one row and a site column at 1.6:1
 GRID_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
 
@@ -118,6 +119,19 @@ def check_outline(block, report):
     report.judge("aspect", misses, f"{aspect:.3f}:1")
 
 
+# DERIVED OUTLINE
+# A configuration's die as derived and recorded (doc/physical.rst), width and height in um.
+def check_die(block, report, die):
+    box = block.getDieArea()
+    width = microns(block, box.dx())
+    height = microns(block, box.dy())
+    misses = []
+    for name, found, derived in (("width", width, die[0]), ("height", height, die[1])):
+        if abs(found - derived) > DIE_TOLERANCE_UM:
+            misses.append(f"die {name} {found:.3f} um, derived {derived:.3f} +- {DIE_TOLERANCE_UM} um")
+    report.judge("outline", misses, f"die {width:.3f} x {height:.3f} um, {width * height:,.1f} um2")
+
+
 # MACROS
 def macros_of(block):
     return {plain(inst.getName()): inst for inst in block.getInsts() if inst.getMaster().isBlock()}
@@ -140,10 +154,14 @@ def north_row(block):
     )
 
 
-def check_macros(block, report):
+def check_macros(block, report, count=None):
     macros = macros_of(block)
     misses = []
-    expected = [(name, orient) for name, orient in NORTH_ROW if name in macros or name not in OPTIONAL_MACROS]
+    # With a macro count given (the eight-channel derivative's 14), every north-row macro is required.
+    optional = OPTIONAL_MACROS if count is None else set()
+    expected = [(name, orient) for name, orient in NORTH_ROW if name in macros or name not in optional]
+    if count is not None and len(macros) != count:
+        misses.append(f"{len(macros)} macros in the design, {count} expected")
     placed = [plain(inst.getName()) for inst in north_row(block)]
     names = [name for name, _ in expected]
     if placed != names:
@@ -510,6 +528,8 @@ def main():
     parser.add_argument("design", help="placed .odb, or .def with --lef")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--settings", nargs="*", default=None, help="flow scripts that set the routing layers and the grid")
+    parser.add_argument("--macros", type=int, default=None, help="the configuration's macro count; every north-row macro is then required")
+    parser.add_argument("--die", type=float, nargs=2, default=None, metavar=("WIDTH", "HEIGHT"), help="the derived die outline in um")
     arguments = parser.parse_args()
     settings = arguments.settings if arguments.settings is not None else sorted(glob.glob("flow/*.tcl"))
 
@@ -517,9 +537,11 @@ def main():
     report = Report()
     netlist = Netlist(block)
     check_outline(block, report)
+    if arguments.die is not None:
+        check_die(block, report, arguments.die)
     check_keepouts(block, report)
     check_pins(block, report)
-    check_macros(block, report)
+    check_macros(block, report, arguments.macros)
     chains = check_chains(block, report, netlist)
     check_spares(block, report, chains)
     check_slvt(block, report)

@@ -92,5 +92,13 @@ judge signal_on_m8 $? layers "signal layers end at M8" "$output"
 output=$(check "$database" --settings tests/cases/floorplan/strap_on_m6.tcl)
 judge strap_on_m6 $? layers "a power strap in the flow settings is on M6" "$output"
 
+# CONFIGURATION FAULTS
+# The eight-channel derivative's macro count on the base's database, and a die outline that
+# the database does not have.
+output=$(check "$database" --macros 14)
+judge macro_count $? macros "12 macros in the design, 14 expected" "$output"
+output=$(check "$database" --die 100 62.5)
+judge die_outline $? outline "die width [0-9.]+ um, derived 100.000" "$output"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
