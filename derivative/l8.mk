@@ -55,7 +55,7 @@ l8-%: $(L8_STAMP) FORCE
 # DERIVED OUTLINE
 # The die as derived in doc/physical.rst (section on the eight-channel derivative), width
 # and height in um; scripts/check_floorplan.py holds the derivative's databases to it.
-L8_DIE := 0 0
+L8_DIE := 330.048 206.280
 
 # FIRST FULL PASS
 # Every stage to GDS (the routed database's ECO and the prewire from the derivative's own
