@@ -723,3 +723,131 @@ What was run:
 * On the placed database the parasitics session failed, as it must with no
   routing to extract. With placement estimates in its place, the three models
   took 2 min 33 s. The same session extracted the routed cut above in 2 s.
+
+Eight-channel derivative
+------------------------
+
+``lopperblade-l8`` is the block at ``LAG_CHANNELS`` = 8, with raw lags 1 to
+4 and binned lags 6, 8, 10 and 12 (derivative/l8.mk builds it from a patched
+copy of the RTL into build/lopperblade_l8/). Every target is the base's. The
+sections above describe the base; this one gives what the derivative changes
+and derives its outline by the base's method (Outline, above).
+
+Outline
+~~~~~~~
+
+At eight channels the block holds 14 macros: two more fakeram_256x128 for
+binned lags 10 and 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - fakeram7_256x32
+     - 2
+     - 8.36 x 42.0
+     - 702
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - 361
+   * - fakeram_256x128
+     - 10
+     - 16.72 x 84.0
+     - 14,045
+   * - fakeram7_256x256
+     - 1
+     - 33.25 x 84.0
+     - 2,793
+   * - total
+     - 14
+     -
+     - 17,901
+
+The floorplan script applies the base's rule unchanged: the synthesized cell
+area grown by 1.20 for scan, clock trees, repair and spares, plus the macro
+area, divided by 0.54, at 1.6:1 with the row count rounded down and five rows
+of margin. The figures are those of the derivative's floorplan in the run
+recorded in runs/l8-1.rst; the base column is the same script on the base's
+netlist in the same session (both netlists from synthesis at 71cd4ae, flow
+scripts as in run 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - derivative
+   * - cells at synthesis (macros included)
+     - 98,742
+     - 108,612 (+10.0%)
+   * - cell area at synthesis
+     - 13,701.4 um2
+     - 14,996.4 um2
+   * - cell area grown by 1.20
+     - 16,441.7 um2
+     - 17,995.7 um2
+   * - macro area
+     - 15,092.2 um2
+     - 17,901.2 um2
+   * - core
+     - 305.424 x 190.890 um (707 rows)
+     - 325.728 x 203.580 um (754 rows)
+   * - die
+     - 309.744 x 193.590 um, 59,963 um2
+     - 330.048 x 206.280 um, 68,082 um2
+   * - utilization with grown cells
+     - 54.1%
+     - 54.1%
+
+The derivative's die is 13.5% larger than the base's. scripts/check_floorplan.py
+holds the derivative's placed and final databases to this outline (``--die
+330.048 206.280``, within 0.5 um a side) and to its 14 macros (``--macros
+14``).
+
+Pin channels
+~~~~~~~~~~~~
+
+The north row holds eleven 84 um macros, west to east: raw lags 4 and 3, raw
+lags 2 and 1, the history frames and sums, the binned macro, binned lags 3
+and 4, binned lags 5 and 6 (binned lags 6, 8, 10 and 12 in frames). That is
+ten fakeram_256x128 of 16.72 um and the 33.25 um binned macro, 200.45 um of
+macro width. The facing pairs (R180 beside MX) share a channel and the binned
+macro faces west into a channel of its own, so the row has six channels.
+
+Each channel is sized from the buses that enter it. A macro's pins lie on
+M4 along its channel edge, and every one of them leaves the channel
+southwards on the vertical layers M3, M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel (west to east)
+     - macro signal pins entering
+   * - raw lags 4 and 3
+     - 2 x 267 = 534
+   * - raw lags 2 and 1
+     - 534
+   * - history frames and sums
+     - 534
+   * - binned macro
+     - 523 (256 in, 256 out, 8 address, 3 control and clock)
+   * - binned lags 3 and 4
+     - 534
+   * - binned lags 5 and 6
+     - 534
+
+A fakeram_256x128 has 267 signal pins (128 in, 128 out, 8 address, chip
+enable, write enable and clock). The channels carry the same bus within 2%,
+so they take equal widths. The vertical tracks per um of channel are 27.8 on
+M3 (0.036 um pitch), 20.8 on M5 (0.048 um) and 15.6 on M7 (0.064 um); with
+the global route's adjustments (0.45 on M3, 0.15 on M5 and M7) 46.3 remain,
+so 534 signals need at least 11.5 um. The core width left over by the macros
+gives (325.728 - 200.45 - 11 x 0.054) / 6 = 20.78 um a channel (the floorplan
+log: "North row: 11 macros, 6 channels of 20.78 um"), 962 usable vertical
+tracks for 534 macro signals (56%), against 27.6 um and 42% in the base. The
+readout chain and the binned broadcast bus cross the channels from west to
+east, so they need horizontal tracks rather than these.

@@ -950,3 +950,109 @@ steps against 16 D, 8 D, 4 D and 2 D, since the quotient is at most 8. With
 D = 0 the fraction is 0. The clamped shift is ready seven cycles after the
 peak, in P0 + 167 for the rows and P0 + 199 for the columns. The peak lag is
 the peak index read as a 6-bit two's complement number.
+
+Eight-channel derivative
+------------------------
+
+The derivative ``lopperblade-l8`` is this block at ``LAG_CHANNELS`` = 8, with
+the full planned lag range. It is built from the same RTL, with only the
+top's default of ``LAG_CHANNELS`` set to 8 in a patched copy (``make
+l8-source``). The sections above describe every unit for up to eight
+channels, for example the 14 macros of the opening paragraph and the chain
+positions of channels 6 and 7, and the base at 6 channels leaves those two
+channels out. This section lists once what the channel count changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, 6 channels
+     - derivative, 8 channels
+     - source
+   * - lag channels (raw frames)
+     - 1, 2, 3, 4, 6, 8
+     - 1, 2, 3, 4, 6, 8, 10, 12
+     - interface note, Runs and lags, and ``count_lag`` in ``readout_sequencer``
+   * - SRAM macros
+     - 12, eight of them ``sram_256x128``
+     - 14, ten of them ``sram_256x128``
+     - Units (one ``u_acc`` per ``g_lag[c]``)
+   * - ``ID`` register
+     - 0x4C58_0106
+     - 0x4C58_0108
+     - ``IDENTITY`` in ``register_file``, 0x4C58_0100 + ``LAG_CHANNELS``
+   * - readout header [59:56]
+     - 6
+     - 8
+     - ``header_word`` in ``readout_sequencer``
+   * - readout packet
+     - 3,592 words
+     - 4,618 words
+     - ``READOUT_WORDS`` in ``readout_sequencer``, 1 + (``LAG_CHANNELS`` + 1) x 513
+   * - readout chain
+     - indices 0 to 7, data back in r + 18
+     - indices 0 to 9, data back in r + 22
+     - Readout and clear chain, 2 ``LAG_CHANNELS`` + 6
+   * - frames kept out by a readout
+     - about 5,127 core cycles, 10 frames at the full rate
+     - about 6,447 core cycles, 12 frames at the full rate
+     - measured on the RTL, see below
+
+Channels 6 and 7 are binned lags 5 and 6. Their count words carry lags 10 and
+12, and their sections come after channel 5's and before the sums. In the
+readout chain they take positions 7 and 8, east of binned lag 4, and the
+packet unit takes the data from index 9.
+
+The history is the same in both. It already keeps six binned pairs, which
+binned lag 6 needs, and it drives the lag bus of each channel in the same
+cycles, so the extra channels add no cycle to a frame's path.
+
+Frames skipped during a readout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run that ends on ``RUN_FRAMES`` ends when its last frame's
+``accept_frame`` loads (Runs and readout). Every later frame whose
+``accept_frame`` loads before the readout's last word has entered the FIFO
+is skipped. That window is the pipeline drain, about 520 cycles, plus the
+readout at the port rate, 5,931 core cycles for 4,618 words (Result FIFO).
+Frames at the full rate load their flag every 512 cycles, so the 12th one
+falls in the window and the 13th does not.
+
+The window was measured on the RTL with the testbench and a scratch case from
+the case generator: a run of 4 frames, then 20 frames back to back, then a
+``STATUS``, whose ``frames_skipped`` gives the count. An idle gap inserted
+before the fifth frame moves every later frame. Flags load only on cycles of
+one phase (R + 27 with R even), so a gap moves them in steps of two cycles.
+At 8 channels the count stays 12 for a move of 302 cycles and drops to 11 at
+304. At 6 channels it stays 10 for a move of 6 cycles and drops to 9 at 8.
+The window therefore ends about 12 x 512 + 303 = 6,447 cycles after the run's
+end at 8 channels and 10 x 512 + 7 = 5,127 at 6. The base keeps its 10
+frames by a few cycles only, the derivative its 12 by about 300. Both stay
+below the 16 frames that a run may skip while ``res_ready`` stays high. A
+slower port lengthens the window, and ``frames_skipped`` then reports more.
+
+Status
+~~~~~~
+
+The status packet has the same fields, bit positions and widths as in the
+base (interface note, Status packet), and bit [57] stays reserved. A longer
+readout only changes the values it can show. ``readout_busy`` is high for
+about 6,450 core cycles after a run ends instead of about 5,130,
+``frames_skipped`` reaches 12 instead of 10, and ``readout_words_lost`` can
+grow by up to 4,618 for one cut readout instead of 3,592. The 13-bit
+``cut_words`` of ``readout_sequencer`` and the 16-bit field hold that.
+
+Unchanged items
+~~~~~~~~~~~~~~~
+
+Everything else is the base's: the ports and their budgets, both clocks, the
+two modes, the resets and their minimum length, the register map apart from
+the value of ``ID``, the packet formats apart from the readout's two extra
+sections, the order of packets, the result FIFO of 32 entries (its size in
+Result FIFO was already derived for the chain latency of 22 cycles), the run
+length limit of 16,384 frames and every algorithm. The
+frame period and the latency do not depend on the channel count. The
+derivative's bench gives ``FIGURE frame_cycles 512`` and ``FIGURE
+latency_cycles 241`` in its ``workload`` run, the base's figures, against the
+specification's limits of 512 and 400 cycles (run record Function sign-off of
+the eight-channel derivative).

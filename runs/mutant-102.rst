@@ -212,7 +212,9 @@ Not shown
   is taken by the synchronizer in the step in which it appears.
 * The clock gates use the unit test's behavioural model, not the kit's cell
   model.
-* Only ``LAG_CHANNELS`` 6, the value of the top, was proved.
+* Only ``LAG_CHANNELS`` 6, the value of the top, was proved here. The
+  eight-channel derivative's proof (``--lag-channels 8``) is in the run
+  record Function sign-off of the eight-channel derivative.
 * ``scan_en`` was held at 0. With ``scan_en`` high every FIFO entry loads
   ``fifo_word`` in every cycle, and the proof says nothing about that case.
 * The sign-off mutant check was not rerun, and its draw and the RTL were not

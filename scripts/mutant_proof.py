@@ -15,8 +15,8 @@ PACKET_FILES = ["sync_2ff", "clock_gate", "config_parser", "register_file", "run
                 "readout_sequencer", "packet_former", "result_fifo", "output_stream", "packet_unit"]
 RESET_FILES = ["reset_sync", "reset_tree"]
 
-# parameters of u_packet in the top
-PARAMETERS = "-G LAG_CHANNELS=6 -G LATENCY_OFFSET=2"
+# parameters of u_packet in the top, with LAG_CHANNELS from --lag-channels
+LATENCY_OFFSET = 2
 
 # file, line, text on that line, replacement
 VARIANTS = {
@@ -145,7 +145,9 @@ def main():
     parser.add_argument("--depth", type=int, default=3, help="induction depth in solver steps")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the solver run")
     parser.add_argument("--solver", choices=("yices", "z3"), default="yices")
+    parser.add_argument("--lag-channels", type=int, choices=(6, 7, 8), default=6)
     args = parser.parse_args()
+    parameters = f"-G LAG_CHANNELS={args.lag_channels} -G LATENCY_OFFSET={LATENCY_OFFSET}"
     started = time.monotonic()
 
     for tool in ("yosys", "sby", "yices-smt2" if args.solver == "yices" else "z3"):
@@ -165,7 +167,7 @@ def main():
     script = []
     for copy in ("gold", "mutant"):
         files = " ".join(os.path.join(build, copy, name + ".sv") for name in PACKET_FILES)
-        script += [f"read_slang {PARAMETERS} --top packet_unit {files} {clock_gate}",
+        script += [f"read_slang {parameters} --top packet_unit {files} {clock_gate}",
                    "hierarchy -top packet_unit", "proc", "flatten", "opt_clean",
                    f"rename packet_unit packet_unit_{copy}", f"expose -dff packet_unit_{copy}",
                    f"design -stash {copy}"]
@@ -215,7 +217,8 @@ def main():
             result += ", failed assertions, none on an output: " + " ".join(sorted(set(failed)))
         fail(f"variant {args.variant}: {result}, sby exit {status}, see {build}/proof", started)
     print(f"PASS mutant proof: variant {args.variant} gives the same packet_unit outputs as the RTL,"
-          f" {registers - len(MAY_DIFFER)} of {registers} registers equal, {args.solver}, induction depth {args.depth}"
+          f" {registers - len(MAY_DIFFER)} of {registers} registers equal, LAG_CHANNELS {args.lag_channels},"
+          f" {args.solver}, induction depth {args.depth}"
           f" ({time.monotonic() - started:.1f} s)")
 
 

@@ -116,6 +116,19 @@ def test_register_reply_and_limits():
     assert words == [model.reply_word(1, 16384), model.reply_word(0, 0x4C580108)], [hex(word) for word in words]
 
 
+def test_readout_by_channel_count():
+    lags = [1, 2, 3, 4, 6, 8, 10, 12]
+    for channels, identity in ((6, 0x4C580106), (7, 0x4C580107), (8, 0x4C580108)):
+        words = model.readout_words(channels, 0, 0, 0, model.History(channels))
+        assert len(words) == 1 + (channels + 1) * 513, (channels, len(words))
+        assert (words[0] >> 56) & 0xF == channels, (channels, hex(words[0]))
+        sections = [(word >> 60, (word >> 56) & 0xF, (word >> 48) & 0xFF) for word in words[1::513]]
+        expected = [(model.TYPE_COUNT, channel, lag) for channel, lag in enumerate(lags[:channels])]
+        expected.append((model.TYPE_COUNT, model.SUMS_SELECT, 0))
+        assert sections == expected, (channels, sections)
+        assert model.Block(channels).register_value(model.REGISTER_ID) == identity, channels
+
+
 def test_frame_words_carry_raster_order():
     generator = numpy.random.default_rng(15)
     frame = generator.integers(0, 256, (model.WIDTH, model.WIDTH))
