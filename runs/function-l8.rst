@@ -6,7 +6,7 @@ The eight-channel derivative ``lopperblade-l8`` was checked for function on
 the base's testbench and model, and the patched RTL copy of ``make
 l8-source``. The function checks pass, with one control mutant left that is
 proved equivalent. Two faults of the derivative's setup came up first, and
-one of them is still open.
+both are settled in this record.
 
 Commands
 --------
@@ -69,12 +69,22 @@ grid had not been built yet, so the command stops before any check::
     SIGNOFF ERROR: signoff/lopperblade_l8.sources.toml: [Errno 2] No such file or directory: 'signoff/lopperblade_l8.sources.toml'
     make: *** [derivative/l8.mk:46: l8-function] Error 2
 
-The feed points serve only the IR check. For the function checks we ran a
-copy of the configuration, ``build/signoff/l8_config/lopperblade_l8.toml``,
+The feed points serve only the IR check. For the function checks a copy of
+the configuration was run, ``build/signoff/l8_config/lopperblade_l8.toml``,
 which differs from the committed file only in leaving that include out, with
-``--out build/signoff/l8_function`` as ``make l8-function`` gives it. ``make
-l8-function`` itself passes only once the derivative's feed points are
-written and committed.
+``--out build/signoff/l8_function`` as ``make l8-function`` gives it. Once
+``make l8-power-sources`` had written the feed points from the derivative's
+grid (commit 2c55846), ``make l8-function BUILD=build THREADS=4`` was run as
+committed at 21:53 (commit 164464b's files), beside the derivative's clock
+tree stage, and passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 89 s
+    PASS  mutants      2 of 2 items passed, 407 s
+    figures: bench_frame_cycles=512 bench_latency_cycles=241
+    SIGNOFF PARTIAL lopperblade-l8 (not signed off): 5 passed; not run: gatesim, size, ...
 
 Cases read by the bench
 -----------------------
@@ -89,22 +99,22 @@ run compared the eight-channel block with the base's six-channel words::
 
 Every run that plays a case failed, on the readout header's channel count or
 on the ``ID`` reply. The two ``reset_sweep`` runs passed, since they build
-their expected words from the channel count of the ``ID`` reply. We added
-``+cases=tests/cases_l8`` to each of the 12 entries of the bench list in
+their expected words from the channel count of the ``ID`` reply.
+``+cases=tests/cases_l8`` was added to each of the 12 entries of the bench list in
 ``derivative/lopperblade_l8.json``. No entry was added, removed or otherwise
 changed, and the run names now end in ``cases=cases_l8``.
 
 Results
 -------
 
-From ``build/signoff/l8_function``::
+From ``build/signoff/l8_function`` (the survivor note's source path shortened to the checkout's build folder)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 15 s
     PASS  coverage     3 of 3 items passed, 81 s
     PASS  bench        16 of 16 items passed, 82 s
     PASS  mutants      2 of 2 items passed, 396 s
-            note: survivor 102 (control): ../../var/cache/lopperblade/build/l8/src/rtl/readout_sequencer.sv:266: '~cut' stuck at 1 in 'return_end & ~cut', in the logic of u_packet.u_readout.count_due
+            note: survivor 102 (control): build/l8/src/rtl/readout_sequencer.sv:266: '~cut' stuck at 1 in 'return_end & ~cut', in the logic of u_packet.u_readout.count_due
     figures: bench_frame_cycles=512 bench_latency_cycles=241
     SIGNOFF PARTIAL lopperblade-l8 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, ...
 
@@ -140,7 +150,7 @@ Survivor 102
 ------------
 
 Survivor 102 is the mutant that survived the base's control draw (Mutant 102
-in the packet unit). Its proof held ``LAG_CHANNELS`` at 6, so we ran it again
+in the packet unit). Its proof held ``LAG_CHANNELS`` at 6, so it was run again
 at 8. ``scripts/mutant_proof.py`` now takes ``--lag-channels`` (default 6, the
 base's value and the former fixed setting) and passes it to ``packet_unit``.
 The copied RTL is the base's, which equals the derivative's copy in every file
@@ -174,7 +184,7 @@ Frames skipped during a readout
 -------------------------------
 
 The specification's section on the derivative gives the frames skipped while
-a readout runs, 12 at 8 channels and 10 at 6. We measured them with a scratch
+a readout runs, 12 at 8 channels and 10 at 6. They were measured with a scratch
 script (not kept) that builds a case with the generator's own ``Case``
 class: references, ``RUN_FRAMES`` 4, ``START``, 4 frames, an idle gap of g
 cycles, 20 more frames back to back, a wait for the readout, and a
