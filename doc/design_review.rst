@@ -241,6 +241,79 @@ cycle of a frame's last input word.
        it written.
      - ``reset_sweep`` and the packet unit's test at a 2.9 ns fabric clock.
 
+Eight-channel derivative
+------------------------
+
+The plan's eight-channel derivative (``lopperblade-l8``, physical design
+note, Eight-channel derivative) was reviewed against the released base and
+its flow before the derivative's first build. V1 to V4 are the serious
+findings, each fixed in the plan and the flow; the last column names the run
+that covers it (runs/README.rst lists the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Scaled by the derivative's 14% of extra area, the base's detailed
+       route peak of 39.4 to 41 GB at 8 threads reaches 45 to 47 GB on the
+       48 GB machine. Global route does not show that peak, and the thread
+       count sits in every stage's stamp from placement on, so choosing it
+       late re-places the design, and lowering the shared default changes
+       the base's stamps.
+     - serious
+     - The detailed route takes its own thread count (``ROUTE_THREADS``,
+       ``L8_ROUTE_THREADS`` for the derivative), defaulting to ``THREADS``,
+       so that the base's stamp is unchanged. The derivative's count is
+       chosen from the first router iteration's measured peak
+       (scripts/route_memory.py) to leave at least 4 GB free, and pinned in
+       derivative/l8.mk.
+     - Run L8-1's router memory record (runs/l8-1.rst); tests/flow/base_unchanged.sh
+       on the base's stamps (runs/l8-1.rst, Released base).
+   * - V2
+     - A patch alone leaves synthesis at 6 channels, since make passes
+       ``LAG_CHANNELS`` = 6, and the netlist bench fails on eight-channel
+       cases (4,618 readout words against 3,592); the make variable alone
+       leaves the RTL bench at 6; a define needs an edit of the frozen RTL.
+     - serious
+     - Both: derivative/l8.patch sets the top's default to 8 in a copy of
+       the RTL, the derivative's design JSON names the copy, and synthesis
+       gets ``LAG_CHANNELS`` = 8. scripts/macro_count.py stops the flow
+       unless the netlist holds the configuration's macros (14).
+     - ``make l8-function`` (runs/function-l8.rst): bench 16 of 16, every
+       run at eight channels; the macro count passing on the derivative's
+       netlist (14) and failing on the base's six-channel netlist (12 of 14),
+       runs/l8-1.rst. The derivative's gate-level, rtl and equivalence checks
+       run in its full sign-off.
+   * - V3
+     - The final stage's prewire reads ``build/lopperblade_b1/1_synth.v`` to
+       choose the clusters that get tie stubs. A derivative run would write
+       an eight-channel netlist there, or take its stubs from the base's
+       six-channel B1 netlist.
+     - serious
+     - The derivative's prewire reads its own B1 netlist in
+       ``build/lopperblade_l8_b1/`` (eco/b1.patch on the eight-channel copy,
+       ``B1_ORIGIN``); no derivative target writes the base's folders.
+     - runs/l8-1.rst, Released base: md5 of the base's and B1's netlists and
+       databases before and after the derivative's run beside them.
+   * - V4
+     - Described as the base's limits with its own cell ceiling, the
+       derivative's locked limits would carry the base's die goal of
+       60,000 um2 against about 68,000, and raising the cell setting would
+       only loosen the size bar, which already holds about 108,000 cells at
+       104,000.
+     - serious
+     - The derivative's limits are the base's without the outline goal and
+       with the same cell setting; the outline goal joins when the
+       derivative's floorplan is frozen.
+     - ``signoff validate`` of the derivative's limits and configuration
+       (runs/l8-1.rst); the derivative's goals item in its sign-off run.
+
 Each serious finding's run is to be shown failing once with the fix taken out
 of a copy of the design. The change made to the copy and the runs that failed
 were as follows:

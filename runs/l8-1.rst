@@ -1,0 +1,184 @@
+Run L8-1: the eight-channel derivative's first pass
+===================================================
+
+Run L8-1 builds ``lopperblade-l8`` (``LAG_CHANNELS`` = 8, 14 macros) with
+``make l8-<stage> THREADS=8`` from the checkout (commits 71cd4ae to
+2c55846 for the flow; no flow script changed between them), on a 15-core,
+47 GB machine, into ``build/lopperblade_l8/`` beside a base built in the
+same session through global placement. Every stage runs the base's flow
+scripts unchanged; only make's variables differ (derivative/l8.mk). This
+record is written as the run goes; each section names the stage and the
+time its database was written (UTC, 2026-12-27).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - database written
+     - time taken
+   * - synthesis
+     - 21:22 (again at 21:29, below)
+     - 4 min
+   * - floorplan and grid
+     - 21:30, 21:31
+     - 1.5 min
+   * - global placement
+     - 21:38
+     - 7.5 min
+   * - detailed placement
+     - 21:43
+     - 4.5 min
+   * - clock trees and hold repair
+     - 22:13
+     - 30 min
+   * - global route and repair
+     - 22:23
+     - 10 min
+   * - detailed route
+     - started 22:25 at 8 threads
+     -
+
+Synthesis ran a second time at 21:26 because the design JSON, which the
+synthesis stamp hashes, gained the bench's ``+cases`` entries; the netlist's
+later stamps showed no change beyond it. At 21:46 a congestion estimate given
+``THREADS=4`` rewrote the global placement stamp (the thread count is part of
+every stamp from placement on) and started placement again; it was stopped
+before it wrote anything and the stamp was restored to its 8-thread content,
+after which ``make -n l8-place THREADS=8`` listed no stage. Every later
+command of the derivative in this record was given ``THREADS=8``.
+
+Synthesis and outline
+---------------------
+
+``make l8-synth``::
+
+    PASS macro count: 14 macros (fakeram_256x128 10, fakeram7_256x256 1, fakeram7_256x32 2, fakeram7_128x64 1)
+
+The same check on the base's six-channel netlist of this session fails, as
+the derivative's flow would on it::
+
+    $ python3 scripts/macro_count.py build/lopperblade/1_synth.v 14 fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeram7_128x64
+    FAIL macro count: build/lopperblade/1_synth.v holds 12 macros, 14 expected (fakeram_256x128 8, fakeram7_256x256 1, fakeram7_256x32 2, fakeram7_128x64 1)
+    exit 1
+
+The floorplan's outline report (build/lopperblade_l8/reports/floorplan_outline.txt)::
+
+    cell area              14996.4 um2
+    cell area grown        17995.7 um2 (x 1.20)
+    macro area             17901.2 um2
+    core                   325.728 x 203.580 um (754 rows)
+    die                    330.048 x 206.280 um
+    utilization               54.1 % with grown cells
+    utilization now           49.6 %
+
+and its log: ``North row: 11 macros, 6 channels of 20.78 um``. Synthesis
+counted 108,612 cells (macros included) against the base's 98,742 in the
+same session. The physical design note derives the outline and the channel
+widths (Eight-channel derivative).
+
+Placement
+---------
+
+``scripts/check_floorplan.py build/lopperblade_l8/5_dpl.odb --macros 14
+--die 330.048 206.280``: 10 passed, 0 failed (utilization 52.1%, aspect
+1.600:1, outline 68,082.3 um2, six channel mouths blocked, 11 macros in the
+north row in the plan's order, 8 chains of 2,878 flops and one of 176, 140
+spare clusters with 2,800 cells, 2.62% of 106,983 instances). The placed
+picture is runs/l8-placed.png.
+
+At detailed placement the flow's own estimates give WNS 0.0 and TNS 0.0 at
+ss, worst hold +20.8 ps, and a static drop of 2.43% on VDD and 2.59% on VSS
+(the placed check, with the committed feed points).
+
+Congestion estimate on the placed database (``make l8-congestion``, M2 to
+M7 at 0.25 adjustment): no overflow on any layer; M2 30.9%, M3 27.1%, M4
+11.7%, M5 3.4%, M6 6.1%, M7 0.2%; 854,329 um of wire.
+
+Clock trees
+-----------
+
+The trunk's level budget at ss, from ``reports/clock_trunk.txt`` of the
+derivative, beside the base's budget and its tree-stage measurement (physical
+design note, Trunk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - base budget (ps)
+     - base measured, mean / latest
+     - derivative cells
+     - derivative, mean / latest
+   * - root
+     - 30
+     - 29.4
+     - 1 BUFx24
+     - 29.6
+   * - level 0
+     - 80
+     - 79.9
+     - 1 BUFx24
+     - 81.6
+   * - level 1
+     - 125
+     - 122.8 / 123.0
+     - 2 BUFx24
+     - 126.3 / 126.6
+   * - level 2
+     - 165
+     - 159.6 / 163.0
+     - 4 BUFx24
+     - 163.3 / 163.6
+   * - level 3
+     - 215
+     - 209.7 / 219.9
+     - 16 (5 BUFx24, 8 BUFx10, 3 BUFx8 after sizing)
+     - 215.9 / 223.2
+   * - taps
+     - 265
+     - 260.6 / 275.2
+     - 150
+     - 268.2 / 281.2
+   * - leaf drivers
+     - 300
+     - 290.3 / 303.6
+     - 864 gate copies, 230 leaf buffers (1,171 drivers after sizing)
+     - 297.6 / 309.1
+   * - registers
+     - 305, latest 320
+     - 299.8 / 315.0
+     - 20,150
+     - 307.4 / 321.3
+
+``make l8-clock-check`` at ss on the tree stage's database and on the
+global route's (placement-estimated parasitics, both modes, PASS)::
+
+    clock clk_core func ss: insertion max 321.3 mean 307.4 min 256.6 ps, skew 64.7 ps, worst slew 96.3 ps at macro_clkbuf_11/A, register mean 307.4 ps, 20150 registers, 14 macros, 22875 tree pins
+    clock clk_fabric func ss: insertion max 171.5 mean 166.9 min 163.5 ps, skew 8.1 ps, worst slew 137.9 ps at clkbuf_0_clk_fabric_root8999/A, register mean 166.9 ps, 180 registers, 0 macros, 249 tree pins
+
+Insertion meets the aim of about 320 ps. Skew misses the aim of 55 ps by
+9.7 ps, within the 80 ps limit: the registers lie within 14 ps of their
+mean, and the earliest pins are three macros fed from a last-level node
+(raw lags 3 and 4 and the binned macro, 45 to 51 ps ahead of the register
+mean at ss; reports/macro_clocks.txt). Routing added about 12 ps in the
+base, which would bring the routed skew to about 77 ps. The tree was not
+built again within this run.
+
+Hold repair added 1,889 instances at the tree stage and 162 at global
+route.
+
+Global route
+------------
+
+No overflow (M2 39.3%, M3 35.2%, M4 19.2%, M5 8.6%, M6 6.3%, M7 0.4%).
+After repair (reports/grt_summary.txt): setup +2.7 ps at ss (clk_core),
++180.0 ps at tt; the crossing's maximum delay +14.5 ps at ss; hold +28.4 /
++18.3 / +10.0 ps at ss / tt / ff on clk_core. The worst setup path runs
+from ``u_registration.u_product_upper.factor_real_q[4]`` to
+``u_registration.u_product_upper.u_multiplier.imag_carry_q[21]`` (+2.7 ps);
+the worst hold path at ff is a delay line of the transform,
+``u_registration.u_fft.u_stage_1...u_lower_line.slot[3][16]`` to
+``slot[4][16]`` (+10.0 ps, the repair margin).
