@@ -182,3 +182,60 @@ from ``u_registration.u_product_upper.factor_real_q[4]`` to
 the worst hold path at ff is a delay line of the transform,
 ``u_registration.u_fft.u_stage_1...u_lower_line.slot[3][16]`` to
 ``slot[4][16]`` (+10.0 ps, the repair margin).
+
+Released base
+-------------
+
+**Stamps.** ``tests/flow/base_unchanged.sh e2220ef`` makes a scratch base and
+B1 build at e2220ef (run 17's flow; the release's commit 0f550a3 has the same
+flow) with a placeholder for every stage's output, each stage's content stamp
+written by that commit's own rules in stage order, and then asks the
+checkout's make, dry (``make -n``), for the base's final database, GDS and
+views, and B1's netlist, layout and views. The stamps are now written under
+``make -n`` too, so a dry run lists only the stages whose inputs changed::
+
+    PASS base unchanged: 13 stamps equal to e2220ef's; make -n runs no stage of the base or B1
+
+It passed at 2c55846 and at 4293d12. With one comment line added to
+flow/floorplan.tcl in a scratch clone it fails, as it must::
+
+    FAIL base unchanged: make -n would run these base or B1 recipes:
+    openroad -no_init -exit flow/floorplan.tcl > .../build/lopperblade/logs/floorplan.log 2>&1 || { ...
+    FAIL base unchanged: stamp contents differ from e2220ef's:
+    < 2b0faba455cac08ea8f04013888dff09  floorplan.sha256
+    > 3832921041406e65228208c72937ca39  floorplan.sha256
+
+This stands in for ``make -n signoff`` on a fully built base: no full base
+build was made in this session, and ``make -n signoff`` itself would run the
+sign-off branches' recipes, which call make. The base's own floorplan of this
+session gives run 17's outline (309.744 x 193.590 um, 707 rows).
+
+**Folders.** The base's synthesis, floorplan, grid and global placement
+(``make synth b1-synth`` and ``make ci-flow THREADS=4`` at 71cd4ae, 21:18 to
+21:35) stood in ``build/lopperblade/`` and ``build/lopperblade_b1/`` while the
+derivative ran beside them. Their md5 at 21:42, before the derivative's
+placement ended, and again after its global route and during its detailed
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - md5, both times
+   * - build/lopperblade/1_synth.v
+     - 863353db575cd1d0afe76f519fb185cc
+   * - build/lopperblade/2_floorplan.odb
+     - a336711ca7ef4ccd785df5c17147f52e
+   * - build/lopperblade/3_pdn.odb
+     - 5fdd1f2b8a460429f15ad0476ff5a949
+   * - build/lopperblade/4_gpl.odb
+     - 1108fa83005e02f94bc56ce14da78add
+   * - build/lopperblade/scan_chains.tsv
+     - 27af55cb32d34462b01cf8b7cdc0aecc
+   * - build/lopperblade_b1/1_synth.v
+     - 4e82338ddf26b7579ec91eb4d3a5a04b
+
+One file was added to the base's folder in between: the detailed placement
+stamp, written by a dry run of the base's own ``make -n place`` at 21:49, not
+by a derivative target. The base's final database and B1's were not built in
+this session, so their md5 could not be compared.
