@@ -238,6 +238,26 @@ where a global route finished, else the placer's routability estimate.
      - router: 0 in both; deck: 0 beyond stock classes in both; IR 2.23% / 2.28%
      - 31,087 with the macros
      - route-17.rst
+   * - function L8
+     - 164464b
+     - the eight-channel derivative's lock, design, bench, coverage and mutants (make l8-function)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function-l8.rst
+   * - run L8-1
+     - 71cd4ae to the head (flow unchanged)
+     - the eight-channel derivative's first pass: 14 macros, 68,082 um2 die; detailed route and beyond as recorded
+     - +2.7 at global route
+     - 0
+     - +10.0 at global route (ff)
+     - 0
+     - see record
+     - 17,995.7 grown estimate; 35,543 with the macros at global route
+     - l8-1.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf
