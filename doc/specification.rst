@@ -6,7 +6,8 @@ reduction ASIC. It takes 32 x 32 frames of 8-bit photon counts at up to two
 million frames per second, measures each frame's drift against a reference,
 shifts the frame back by bilinear resampling and accumulates multi-tau
 intensity correlations for every pixel. It is one flat ASAP7 block with 14 SRAM
-macros, clocked at 1.024 GHz. The ASIC places four copies, one per detector
+macros at eight lag channels (the eight-channel derivative), or 12 at the
+released base's six, clocked at 1.024 GHz. The ASIC places four copies, one per detector
 region.
 
 The ports, packets and registers are defined in the Lopperblade-XPC interface
