@@ -13,10 +13,11 @@ L8_COPIED := $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)
 L8_RESULTS := $(BUILD)/lopperblade_l8
 L8_CONFIG := signoff/lopperblade_l8.toml
 
-# Detailed route's thread count, chosen from the router's measured peak memory so that at
-# least 4 GB of the 48 GB machine stay free (runs/README.rst); every other stage runs at
-# THREADS, as the base's do.
-L8_ROUTE_THREADS ?= 8
+# Detailed route's thread count, pinned. At 8 threads run L8-1's router peaked at 41.5 GB
+# resident (VmHWM, scripts/route_memory.py) in its first iterations, leaving at least 5.1 GB
+# of the 47.2 GB machine available (runs/l8-1.rst). Every other stage runs at THREADS, as
+# the base's do, and must be given the same THREADS throughout (8 in run L8-1).
+L8_ROUTE_THREADS := 8
 
 L8_VARS := RESULTS_NAME=lopperblade_l8 DESIGN_JSON=derivative/lopperblade_l8.json LAG_CHANNELS=8 MACRO_COUNT=14 \
   ROUTE_THREADS=$(L8_ROUTE_THREADS) SOURCE_STAMP=$(L8_STAMP) SIGNOFF_CONFIG=$(L8_CONFIG) \

@@ -38,8 +38,11 @@ Stages
      - 22:23
      - 10 min
    * - detailed route
-     - started 22:25 at 8 threads
-     -
+     - 00:54 (started 22:25, 8 threads)
+     - 2 h 29.5 min
+   * - routed-database ECO, prewire, final stage, GDS and sign-off
+     - ``make l8-signoff THREADS=8 SIGNOFF_JOBS=5`` from 00:54
+     - below
 
 Synthesis ran a second time at 21:26 because the design JSON, which the
 synthesis stamp hashes, gained the bench's ``+cases`` entries; the netlist's
@@ -239,3 +242,42 @@ One file was added to the base's folder in between: the detailed placement
 stamp, written by a dry run of the base's own ``make -n place`` at 21:49, not
 by a derivative target. The base's final database and B1's were not built in
 this session, so their md5 could not be compared.
+
+Detailed route and its memory
+-----------------------------
+
+``make l8-route THREADS=8 L8_ROUTE_THREADS=8``, with nothing else running
+after 22:31 (a clock check on the global route's database ended then). The
+router ended with 0 violations: 27,930, 3,572, 1,982, 48, 17, 11 and 0 at the
+end of each iteration (the base's run 17: 15,210, 2,028, 1,202, 26, 1, 1 and
+0), 1,099,273 vias, in 2 h 09 min of routing after 20 min of pin access and
+track assignment::
+
+    [INFO DRT-0267] cpu time = 15:55:05, elapsed time = 02:09:07, memory = 39476.35 (MB), peak = 42490.57 (MB)
+
+scripts/route_memory.py sampled the router every 5 s (started beside it with
+``--limit-gb 4``, which would have stopped the router had less than 4 GB
+stayed available). Its table, resident memory by the router's step::
+
+    # stage | peak resident GB | least available GB
+    before the router's first step | 1.70 | 44.22
+    pin access. | 1.98 | 43.78
+    track assignment. | 3.50 | 43.26
+    routing data preparation. | 3.38 | 43.39
+    0th optimization iteration. | 40.19 | 6.27
+    1st optimization iteration. | 41.45 | 5.06
+    2nd optimization iteration. | 41.16 | 5.33
+    3rd optimization iteration. | 40.59 | 5.88
+    4th guides tiles iteration. | 39.47 | 6.91
+    5th guides tiles iteration. | 39.01 | 7.18
+    6th stubborn tiles iteration. | 40.38 | 6.08
+    peak resident (VmHWM) | 41.49 |
+
+(GB here is 2^30 bytes; the machine has 47.2 of them.) The first iteration
+reached 40.2 GB, and the whole run peaked at 41.5 GB in the second, against
+the base's 39.4 GB at 8 threads in run 17: 5.3% more, not the 14% that
+scaling by area gave. At least 5.06 GB stayed available throughout, so 8
+threads leaves the 4 GB that the machine needs; the derivative's detailed
+route is pinned at 8 (``L8_ROUTE_THREADS := 8`` in derivative/l8.mk, which
+make passes as ``ROUTE_THREADS``, the detailed route's stamp entry). No other
+count was run.
