@@ -281,3 +281,90 @@ threads leaves the 4 GB that the machine needs; the derivative's detailed
 route is pinned at 8 (``L8_ROUTE_THREADS := 8`` in derivative/l8.mk, which
 make passes as ``ROUTE_THREADS``, the detailed route's stamp entry). No other
 count was run.
+
+ECO, prewire and final stage
+----------------------------
+
+``make l8-signoff THREADS=8 SIGNOFF_JOBS=5``, started at 00:54 when the
+detailed route ended, ran the rest of the flow from make's stamps:
+
+* Routed timing with extracted parasitics (flow/eco_plan.tcl): setup +49.2 ps
+  at ss, hold -0.9 ps before the ECO. The plan takes 1 slew buffer (an ICG
+  enable of the result FIFO at 326 ps against 320) and 5 hold cells in three
+  rounds, leaving 0 endpoints under 4 ps.
+* The ECO route (flow/eco_route.tcl) routed the 11 changed nets with every
+  other wire held: 0 router violations, 109,909 held nets compared and 0
+  differing; the V1 guard then found one router V1 too close to a cell's V1
+  and routed its net again from a scratch design (0 violations, nothing
+  left in the second round). 8_eco.odb at 01:17.
+* Prewire from the derivative's own B1 netlist
+  (``build/lopperblade_l8_b1/1_synth.v``): the stepping takes clusters 56,
+  57 and 85; stubs on 2,366 of 2,380 free spare outputs and on all 99 tie
+  pins of those clusters (12 of them M2 ports); the three tie nets routed
+  again from the stubs with 0 violations. 8_prewired.odb at 01:25.
+* Final database at 01:34 and GDS at 01:40. The final stage's own report
+  (reports/final_summary.txt, extracted parasitics): setup +49.2 / +201.8 /
+  +238.1 ps at ss / tt / ff; hold +7.9 / +9.4 / +4.1 ps on clk_core. The
+  worst setup path runs from ``u_packet.u_former.outstanding[2]`` to
+  ``outstanding[5]``; the worst hold path at ff is a lag channel's write data
+  into its macro, ``g_lag[6].u_lag.macro_wdata[96]`` to
+  ``g_lag[6].u_lag.u_acc.u_macro`` (+4.1 ps), and at ss ``scan_in[1]`` to
+  ``u_registration.reference_q[52]`` (+7.9 ps).
+
+The routed picture is runs/l8-1-routed.png. The south-east corner beside the
+result pins holds only the packet unit's few cells and spare clusters, as in
+the placed picture; the rest of the core is at about the base's density.
+
+Project checks
+--------------
+
+Run by hand from 01:40 on the final database, beside the sign-off run, with
+the commands of ``make l8-signoff`` (which runs them again after its
+sign-off):
+
+* ``scripts/check_floorplan.py build/lopperblade_l8/9_final.odb --macros 14
+  --die 330.048 206.280``: 10 passed, 0 failed (utilization 53.6%, outline
+  68,082.3 um2, 11 north-row macros, 8 chains, 140 spare clusters with
+  2,800 cells, 2.53% of 110,613 instances, SLVT 1.3%).
+* ``make l8-four-state``: PASS, res_valid, res_last and scan_out known after
+  reset.
+* ``make l8-clock-check`` (extracted parasitics, one session per mode and
+  corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - insertion max / mean / min (ps)
+     - skew (ps)
+     - worst clock slew (ps)
+   * - clk_core ss
+     - 285.3 / 267.4 / 217.5
+     - 67.8
+     - 93.8
+   * - clk_core tt
+     - 234.9 / 213.9 / 176.0
+     - 58.8
+     - 88.2
+   * - clk_core ff
+     - 210.9 / 187.0 / 155.0
+     - 55.9
+     - 91.1
+   * - clk_fabric ss
+     - 142.2 / 138.7 / 134.6
+     - 7.6
+     - 74.9
+   * - clk_fabric tt
+     - 117.8 / 114.6 / 110.7
+     - 7.0
+     - 74.5
+   * - clk_fabric ff
+     - 106.1 / 103.0 / 99.1
+     - 7.0
+     - 75.8
+
+The shift mode gives the same figures as func at each corner (20,150
+registers and 14 macros on clk_core). Routing added 3.1 ps of skew at ss to
+the tree stage's 64.7 ps (the base: about 12), and took the insertion from
+the placement estimate's 321.3 ps to 285.3 ps; both clocks stay within 350
+and 80 ps at every corner.
