@@ -363,7 +363,12 @@ sign-off):
      - 7.0
      - 75.8
 
-The shift mode gives the same figures as func at each corner (20,150
+* ``make l8-scan-shift``::
+
+    scan_shift: build/lopperblade_l8/9_final.v, 110627 instances, 8 chains of 20322 flops
+    SCAN SHIFT PASS: 8 chains of lopperblade, 20322 flops, 20970 bits out, 8 state snapshots per clock (147 s, 11 s of it to parse and compile)
+
+The checks ended at 02:02. The shift mode gives the same figures as func at each corner (20,150
 registers and 14 macros on clk_core). Routing added 3.1 ps of skew at ss to
 the tree stage's 64.7 ps (the base: about 12), and took the insertion from
 the placement estimate's 321.3 ps to 285.3 ps; both clocks stay within 350

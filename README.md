@@ -211,10 +211,25 @@ with its own macro count (14), detailed route thread count and B1 netlist
 signoff/lopperblade_l8.toml with the locked signoff/lopperblade_l8.limits.toml;
 the outline goal joins the limits once the outline is frozen.
 
-Status: run L8-1 (runs/l8-1.rst), the first full pass, built from the
-checkout through global route at commits 71cd4ae to 2c55846 (flow
-unchanged between them); detailed route and the pass to sign-off are
-recorded there as far as they ran.
+Status: run L8-1 (runs/l8-1.rst), the first full pass, from the checkout
+at commits 71cd4ae to 2c55846 (the flow scripts unchanged between them and
+since), to GDS with the routed-database ECO and the prewire, then
+`make l8-signoff`. Figures of run L8-1:
+
+| target | requirement | measured (run L8-1) |
+|---|---|---|
+| macros, cells | 14 macros | 14; 108,612 cells at synthesis, 110,613 instances on the final database |
+| outline | 1.6:1, 54% utilization | die 330.048 x 206.280 um (68,082 um2), 1.600:1, 53.6% |
+| detailed route | no violation | 0 (27,930 after the first iteration, 0 after the seventh); ECO route and prewire 0 |
+| router memory | at least 4 GB free on the 48 GB machine | peak 41.5 GB resident at 8 threads, at least 5.06 GB available; pinned at 8 |
+| setup | slack at least 0 | +49.2 / +201.8 / +238.1 ps at ss / tt / ff (final stage's extracted timing) |
+| hold at SS, TT, FF | slack at least 0 | +7.9 / +9.4 / +4.1 ps (final stage's extracted timing) |
+| hold cells | as few as the tree allows | 1,889 at the tree, 162 at global route, 5 in the ECO |
+| insertion delay | at most 350 ps | clk_core 285.3 / 234.9 / 210.9 ps at ss / tt / ff (extracted; tree stage 321.3 at ss) |
+| skew | at most 80 ps | clk_core 67.8 / 58.8 / 55.9 ps; clk_fabric 7.6 / 7.0 / 7.0 ps (tree stage 64.7 at ss, aim 55) |
+| scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
+| project checks | pass | floorplan 10 of 10 (outline and macro count included), four-state, clock check, scan shift |
+| function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
 
 Closed:
 
