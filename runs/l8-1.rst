@@ -373,3 +373,38 @@ registers and 14 macros on clk_core). Routing added 3.1 ps of skew at ss to
 the tree stage's 64.7 ps (the base: about 12), and took the insertion from
 the placement estimate's 321.3 ps to 285.3 ps; both clocks stay within 350
 and 80 ps at every corner.
+
+Sign-off
+--------
+
+``make l8-signoff`` started ``signoff run signoff/lopperblade_l8.toml -D
+build=build -j 5 --out build/signoff/l8`` at 01:41 on the final database,
+beside the project checks above. By 02:51 (the time of this entry) these had
+ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  bench        16 of 16 items passed, 110 s
+    PASS  design       14 of 14 items passed, 121 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  coverage     3 of 3 items passed, 163 s
+    PASS  crossings    5 of 5 items passed, 200 s
+    PASS  placement    4 of 4 items passed, 390 s
+    PASS  lvs          7 of 7 items passed, 782 s
+    PASS  gatesim      24 of 24 items passed, 1969 s
+    PASS  mutants      2 of 2 items passed, 2227 s
+    PASS  parasitics   3 of 3 items passed, 3008 s
+    PASS  electrical   13 of 13 items passed, 3008 s
+    PASS  slack        42 of 42 items passed, 3014 s
+    PASS  corners      11 of 11 items passed, 3014 s
+    PASS  grid         7 of 7 items passed, 3137 s
+    PASS  rtl          7 of 7 items passed, 3288 s
+    PASS  drc          3 of 3 items passed, 3458 s
+    PASS  power        4 of 4 items passed, 3490 s
+
+and frozen, rebuilt and antenna were not applicable (nothing frozen, no
+rebuilt view, no antenna rules in the kit). The static drop (ir) was
+running, with routing, macros, clocks, the constraint checks, goals and
+record still to report; no check had failed. The verdict is recorded below
+when it came within this session.
