@@ -230,6 +230,7 @@ since), to GDS with the routed-database ECO and the prewire, then
 | scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
 | project checks | pass | floorplan 10 of 10 (outline and macro count included), four-state, clock check, scan shift |
 | function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
+| sign-off | SIGNOFF PASS | by 02:51, 20 checks passed and none failed (slack 42 of 42, corners, electrical, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, clocks, constraint checks, goals and record still running (runs/l8-1.rst, Sign-off) |
 
 Closed:
 
@@ -261,9 +262,14 @@ Open:
   (insertion 321.3 ps, aim 320), set by three macros fed from a last-level
   node; within the 80 ps limit, with about 12 ps to add in routing
   (runs/l8-1.rst).
-* The full pass to GDS and the derivative's `signoff run`, and its project
-  checks: see runs/l8-1.rst for how far run L8-1 went; every miss is listed in
-  signoff/pending under `lopperblade-l8:`.
+* The derivative's `signoff run` verdict: see runs/l8-1.rst, Sign-off, for the
+  checks that had reported; no check had failed, so signoff/pending holds no
+  `lopperblade-l8:` row.
+* The south-east corner by the result pins holds only the packet unit and
+  spares (runs/l8-1-routed.png); to be weighed before the outline is frozen.
+* Run L8-1 was built in steps from the checkout (`make l8-<stage>`), not
+  in one invocation from a clean checkout; `make l8-signoff` alone does that
+  and was not run from empty.
 * The derivative's own B1 stepping is not built.
 
 ## Layout of the repository
