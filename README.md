@@ -156,6 +156,13 @@ Open:
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
+* Found reading the release's documents: the top-level read-back's
+  constraints (tests/top/lopperblade_top.sdc) give ``scan_in[7]`` 440 ps,
+  where the func mode's constraints give it 560 ps against clk_fabric, so
+  the read-back times that port more loosely than sign-off; and the physical
+  design note's views section says that sign-off adds the shift mode's port
+  budgets from its configuration, which runs/views-readback.rst does not
+  bear out. Neither was changed.
 
 ## Targets and results
 
