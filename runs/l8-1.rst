@@ -403,8 +403,16 @@ ended::
     PASS  drc          3 of 3 items passed, 3458 s
     PASS  power        4 of 4 items passed, 3490 s
 
+and by 03:06::
+
+    PASS  exceptions   3 of 3 items passed, 4578 s
+    PASS  clocks       16 of 16 items passed, 4579 s
+    PASS  constrained  19 of 19 items passed, 4579 s
+    PASS  sdc          23 of 23 items passed, 4579 s
+
 and frozen, rebuilt and antenna were not applicable (nothing frozen, no
-rebuilt view, no antenna rules in the kit). The static drop (ir) was
-running, with routing, macros, clocks, the constraint checks, goals and
-record still to report; no check had failed. The verdict is recorded below
-when it came within this session.
+rebuilt view, no antenna rules in the kit). At 03:06, when this record
+was last written, the static drop (ir), routing, macros, goals and record
+had not reported, and no check had failed; the run was still going and its
+verdict is not recorded here. signoff/pending therefore holds no
+``lopperblade-l8:`` row.

@@ -237,7 +237,7 @@ since), to GDS with the routed-database ECO and the prewire, then
 | scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
 | project checks | pass | floorplan 10 of 10 (outline and macro count included), four-state, clock check, scan shift |
 | function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
-| sign-off | SIGNOFF PASS | by 02:51, 20 checks passed and none failed (slack 42 of 42, corners, electrical, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, clocks, constraint checks, goals and record still running (runs/l8-1.rst, Sign-off) |
+| sign-off | SIGNOFF PASS | no verdict yet: by 03:06, 24 checks passed and none failed (slack 42 of 42, corners, electrical, clocks, sdc, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, goals and record had not reported (runs/l8-1.rst, Sign-off) |
 
 Closed:
 
