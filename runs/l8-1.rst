@@ -416,3 +416,15 @@ was last written, the static drop (ir), routing, macros, goals and record
 had not reported, and no check had failed; the run was still going and its
 verdict is not recorded here. signoff/pending therefore holds no
 ``lopperblade-l8:`` row.
+
+At 03:12 two more had reported::
+
+    FAIL  ir           1 of 2 items passed, 5174 s
+            fail drop/VDD: 3.1433 % (at most 3), 22 mV at macro_clkbuf_4 (237.438, 121.5)
+            note: static, with ideal supplies: VDD at the 40 points of power.sources; VSS at the 40 points of power.sources
+    PASS  macros       19 of 19 items passed, 5174 s
+
+The VDD drop misses the 3% limit by 0.14 points at a macro clock buffer
+south of the north row, with the base's grid and 40 um feed array; VSS
+passes. It stands in signoff/pending as ``lopperblade-l8:ir:drop/VDD``; its
+path was not traced by layer in this session.

@@ -237,7 +237,8 @@ since), to GDS with the routed-database ECO and the prewire, then
 | scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
 | project checks | pass | floorplan 10 of 10 (outline and macro count included), four-state, clock check, scan shift |
 | function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
-| sign-off | SIGNOFF PASS | no verdict yet: by 03:06, 24 checks passed and none failed (slack 42 of 42, corners, electrical, clocks, sdc, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, goals and record had not reported (runs/l8-1.rst, Sign-off) |
+| static IR drop | at most 3% per rail | VDD 3.14% (miss, pending), VSS passes |
+| sign-off | SIGNOFF PASS | no verdict yet: by 03:12, 25 checks passed and ir failed on VDD; by 03:06, 24 checks passed (slack 42 of 42, corners, electrical, clocks, sdc, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, goals and record had not reported (runs/l8-1.rst, Sign-off) |
 
 Closed:
 
@@ -269,9 +270,11 @@ Open:
   (insertion 321.3 ps, aim 320), set by three macros fed from a last-level
   node; within the 80 ps limit, with about 12 ps to add in routing
   (runs/l8-1.rst).
-* The derivative's `signoff run` verdict: see runs/l8-1.rst, Sign-off, for the
-  checks that had reported; no check had failed, so signoff/pending holds no
-  `lopperblade-l8:` row.
+* The derivative's static drop: 3.14% on VDD against 3% (22 mV at a macro
+  clock buffer at 237.4, 121.5 um), in signoff/pending as
+  `lopperblade-l8:ir:drop/VDD`; not yet traced. Routing, goals and record
+  had not reported when run L8-1's record was last written, so the run has
+  no verdict here (runs/l8-1.rst, Sign-off).
 * The south-east corner by the result pins holds only the packet unit and
   spares (runs/l8-1-routed.png); to be weighed before the outline is frozen.
 * Run L8-1 was built in steps from the checkout (`make l8-<stage>`), not
