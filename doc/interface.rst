@@ -227,7 +227,9 @@ in the table returns 0.
      - [14:0]
      - 1024
      - accepted frames per run. A written value is limited to 1 to 16,384
-       (0 gives 1, anything above 16,384 gives 16,384).
+       (0 gives 1, anything above 16,384 gives 16,384). A write at or below
+       the count that the active run has accepted ends the run at once, as
+       ``STOP`` does.
    * - 0x02
      - ``REF_SLOT``
      - [0]
@@ -272,11 +274,10 @@ and stay as written across resets.
 
 A frame uses the slot latched at its ``FIRST`` word for both axes. Software
 may rewrite a slot once no frame in flight uses it: after the slot was
-switched with ``REF_SLOT``, the old slot may be rewritten once the drift
-report (or, with reports off, 1,024 cycles after the last input word) of the
-first frame that uses the new slot has been sent. A write into a slot that a
-frame in flight is reading gives that frame an undefined shift, but nothing
-else is affected.
+switched with ``REF_SLOT``, the old slot may be rewritten 1,024 cycles after
+the last input word of the first complete frame that uses the new slot. A
+write into a slot that a frame in flight is reading gives that frame an
+undefined shift, but nothing else is affected.
 
 Runs and lags
 -------------
@@ -519,6 +520,8 @@ Readout packet
      - [31:0]
      - frames or pairs that took a product, or frames summed
 
+Other bits are 0.
+
 After the header come, for each channel c = 0 to LAG_CHANNELS - 1 and then
 for the sums, one count word and 512 data words. Data words 2a and 2a + 1 of
 a section hold the accumulators of pixels 4a to 4a + 3 (a = 0 to 255, pixel
@@ -554,12 +557,15 @@ Resets
 Each reset is asserted asynchronously and released synchronously in its own
 domain. Each must be held low for at least 16 cycles of ``clk_core`` and 16
 cycles of ``clk_fabric`` (20 ns at the nominal clocks). The specification
-derives this length. Both resets may be asserted together, in any order.
+derives this length. Resets need a ``clk_fabric`` period of at most 2.9 ns.
+Both resets may be asserted together, in any order.
 
 While a reset is low, and until it has been released through its
-synchronizers, the port behind it takes no transfer. ``px_valid`` is ignored
-during a core reset. ``res_valid`` is 0 during a fabric reset, and
-``res_ready`` is ignored.
+synchronizers, the port behind it takes no transfer, apart from result words
+that leave before ``res_valid`` falls. ``px_valid`` is ignored during a core
+reset. ``res_valid`` falls within three fabric cycles of
+``rst_fabric_n`` falling. A word transferred before then has been sent.
+``res_ready`` is ignored from then until the release.
 
 .. list-table::
    :header-rows: 1
@@ -576,15 +582,18 @@ during a core reset. ``res_valid`` is 0 during a fabric reset, and
        sends one abort word. After the release the clear pass of 256 cycles
        zeroes every accumulator, sum and history word. The core reset ends
        four core cycles after ``rst_core_n`` rises, when its synchronizer and
-       retiming flops release. Input words are taken from the next cycle on.
+       retiming flops release. A word sampled at the fourth rising edge of
+       ``clk_core`` after ``rst_core_n`` rises, or later, is taken. One
+       sampled earlier is ignored.
    * - ``rst_fabric_n`` alone
      - The output stream and the result FIFO are reset on both sides, and
-       ``res_valid`` is 0 until the release. The FIFO contents and the packet
+       ``res_valid`` stays 0 until the release. The FIFO contents and the packet
        that was being sent are lost, and no abort word is sent. Packets still
        pending in the result unit are kept and sent after the release. A readout that was under way is cut.
        Its unsent words are counted in ``readout_words_lost``,
        ``readout_lost`` is set, and every accumulator and sum is cleared by a
        clear pass before a frame can be accepted again. Registers, counters,
        the history and the run state are kept. A run that was active goes on.
-   * - both
-     - as ``rst_core_n``; no abort word is sent.
+   * - both, falling within one fabric cycle of each other
+     - as ``rst_core_n``, and no abort word is sent. A fabric reset that
+       falls later may come after the abort word.
