@@ -570,8 +570,9 @@ during a core reset. ``res_valid`` is 0 during a fabric reset, and
      - All core state returns to its reset value. Registers take their reset
        values, counters are cleared, the open frame and the open packet are
        dropped, every frame in flight is lost, the run ends without readout,
-       and the history holds no valid frame. The result FIFO is emptied on
-       both sides. If the fabric side had sent part of a packet, it finishes
+       and the history holds no valid frame. Reference words whose four data
+       words arrived before ``rst_core_n`` fell are written. The result FIFO
+       is emptied on both sides. If the fabric side had sent part of a packet, it finishes
        the word it is offering and, unless that word carried ``res_last``,
        sends one abort word. After the release the clear pass of 256 cycles
        zeroes every accumulator, sum and history word. The core reset ends

@@ -178,7 +178,11 @@ Each reset must be held low for at least 16 cycles of ``clk_core`` and 16
 cycles of ``clk_fabric``. The packet unit needs 6 cycles of the slower clock
 (two synchronizer flops, two retiming flops and the FIFO pointer clear), and
 every gated pipeline sees its reset within one cycle because each gate enable
-is ORed with the reset. The bench's reset sweep passes at the minimum length.
+is ORed with the reset. The reference queue has no reset and clears a power-up
+state by popping its head in every cycle of ``rst`` after the first, so it
+needs 17 such cycles. A pin held for 16 cycles of ``clk_fabric`` at 800 MHz is
+low for at least 20 cycles of ``clk_core``, which gives 21 such cycles.
+The bench's reset sweep passes at the minimum length.
 
 A run accepts at most 16,384 frames, so that no accumulator can overflow
 (16,384 x 255^2 and 8,192 x 510^2 are below 2^31).
@@ -250,7 +254,8 @@ and ``buf_data[31:0]`` is valid two cycles after the request (pixel x in
 
 ``packet_unit`` to ``registration``: ``ref_wr_valid``, ``ref_wr_addr[6:0]``,
 ``ref_wr_data[63:0]``, one complete reference word. Registration queues it
-(16 entries) and writes it on a cycle when no product read needs the port.
+(17 words) and writes it on a cycle when no product read needs the port, also
+while ``rst`` is high.
 
 ``registration`` to ``resampler``: ``shift_valid`` pulse with ``shift_x[7:0]``,
 ``shift_y[7:0]`` (1/16 pixel), ``lag_x[5:0]``, ``lag_y[5:0]`` and the frame's
@@ -721,10 +726,10 @@ unit test, so a readout took 9,253 core cycles, 18.1 frame periods, and more
 than the 16 frames that a run may skip. With 32 entries a readout takes 5,931
 core cycles (0.997 words per fabric cycle, 11.6 frame periods).
 
-Each entry is written through its own clock gate. These gates alone leave the
-reset out of their enable. The entries have no reset to see, and an entry
-clocked during a reset would overwrite a word that the read side, not yet
-stopped, may still be sending.
+Each entry is written through its own clock gate. These gates and those of
+the reference queue leave the reset out of their enable. The entries have no
+reset to see, and an entry clocked during a reset would overwrite a word that
+the read side, not yet stopped, may still be sending.
 
 The write pointer crosses to ``clk_fabric`` and the release pointer crosses
 to ``clk_core``, both in Gray code through ``sync_2ff``. The read pointer
@@ -845,7 +850,7 @@ start, since ``proj_first`` comes at least 512 cycles apart.
      - ``shift_valid``, with every output field
 
 The outputs change only with ``shift_valid`` and hold until the next one.
-They reset to 0, as do ``shift_valid`` and the macro's ``ce`` and ``we``.
+They reset to 0, as does ``shift_valid``.
 The frame fields are taken from the ports with ``proj_first`` alone.
 
 Transform
@@ -906,9 +911,19 @@ packet unit in cycle c is at the pins in c + 1 when nothing is pending and no
 read is due, and otherwise waits and is written, in order, in the first free
 cycles. Outside the read window the port takes one word per cycle. Words that
 complete four cycles apart from P0 + 35 to P0 + 99 leave 17 words unwritten at
-the end of P0 + 99, so the queue has 16 entries and the 17th word waits in the
-register that drives the write data. The queue's entries and that register
-each have their own clock gate, enabled by a write into them.
+the end of P0 + 99, so the queue has 17 slots. Slot 0 drives the write data,
+every write pops it and moves the other words down by one, and a new word goes
+to the lowest free slot. Each slot has its own clock gate, enabled by a load.
+
+A core reset must not lose a queued word, so the queue has no reset. Reads
+stop while ``rst`` is high, and the queue drains into the macro then and after
+the release, one word per cycle. The macro clock is not gated. A word sampled
+at the pins in the cycle before ``rst_core_n`` falls reaches the queue in the
+first cycle of ``rst``, which is the last cycle in which the packet unit passes
+a word on. From the second cycle of ``rst`` the head is popped in every cycle,
+which changes nothing for a valid queue and shifts out the valid bits of a
+power-up state. The macro's ``ce`` and ``we`` are 0 once the queue is empty
+and no read is due.
 
 The read data is captured in every cycle of the registration clock window
 (``u_clock_gate``, P0 + 36 to P0 + 199) and used only in the read cycles. The

@@ -15,105 +15,103 @@ module reference_queue (
 );
 
   // Words that complete four cycles apart during the 64 read cycles, with one more just before and
-  // one just after, leave 17 words unwritten at the end of the read window: 16 entries and the head
-  // register, which drives the write data.
-  localparam int ENTRIES = 16;
+  // one just after, leave 17 words unwritten at the end of the read window. Slot 0 drives the
+  // write data, and every pop moves the others down by one.
+  localparam int SLOTS = 17;
 
-  logic [70:0] entry [ENTRIES];
-  logic [ENTRIES-1:0] write_select;  // one-hot
-  logic [ENTRIES-1:0] read_select;   // one-hot
-  logic [70:0] oldest;
-  logic [4:0] count;
-  logic head_valid;
-  logic [6:0] head_address;
-  logic head_free;
-  logic head_load;
-  logic push;
+  logic [70:0] slot [SLOTS];
+  logic [SLOTS-1:0] valid;  // thermometer from slot 0
+  logic [SLOTS-1:0] kept;
+  logic [SLOTS-1:0] load_input;
+  logic [SLOTS-1:0] load_shift;
+  logic [SLOTS-1:0] valid_next;
+  logic read_due;
+  logic drain;
   logic pop;
-  logic [70:0] source;
-  logic head_valid_next;
   logic [6:0] head_address_next;
-  logic head_clk;
 
-  // QUEUE CONTROL
-  // A word that finds the queue empty and the head free goes straight to the head, so it can be
-  // written in the cycle after it arrives.
-  assign head_free = !head_valid || macro_write;
-  assign head_load = head_free && (count != 5'd0 || write_valid);
-  assign pop = head_load && count != 5'd0;
-  assign push = write_valid && !(head_free && count == 5'd0);
-  assign source = (count != 5'd0) ? oldest : {write_address, write_data};
-
-  always_comb begin
-    oldest = '0;
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      oldest = oldest | (entry[slot] & {71{read_select[slot]}});
-    end
-  end
-  assign head_valid_next = (head_valid && !macro_write) || head_load;
-  assign head_address_next = head_load ? source[70:64] : head_address;
+  // RESET
+  // The queue has no reset, because a core reset must not drop a word that has reached it. Reads
+  // stop while rst is high, so from the second cycle of a reset the macro writes slot 0 whenever
+  // it holds a word. Popping slot 0 in every such cycle changes nothing for a valid queue and
+  // clears the valid bits of a power-up state within 17 cycles, before rst is released.
+  assign read_due = read_next && !rst;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_select <= ENTRIES'(1);
-      read_select <= ENTRIES'(1);
-      count <= '0;
-      head_valid <= 1'b0;
-    end else begin
-      if (push) begin
-        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
-      end
-      if (pop) begin
-        read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
-      end
-      count <= count + 5'(push) - 5'(pop);
-      head_valid <= head_valid_next;
+    drain <= rst;
+  end
+
+  // QUEUE CONTROL
+  // A word goes to the lowest slot left free after the pop, so a word that finds the queue empty
+  // is written in the cycle after it arrives.
+  assign pop = macro_write || drain;
+  assign kept = pop ? (valid >> 1) : valid;
+
+  for (genvar index = 0; index < SLOTS; index++) begin : g_control
+    if (index == 0) begin : g_bottom
+      assign load_input[index] = write_valid && !kept[index];
+    end else begin : g_upper
+      assign load_input[index] = write_valid && !kept[index] && kept[index - 1];
+    end
+
+    if (index == SLOTS - 1) begin : g_top
+      assign load_shift[index] = 1'b0;
+    end else begin : g_lower
+      assign load_shift[index] = pop && valid[index + 1];
     end
   end
 
-  // ENTRIES
-  // Each entry has its own clock gate in place of a hold multiplexer on every bit.
-  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_entry
-    logic entry_clk;
+  assign valid_next = kept | load_input;
+
+  always_ff @(posedge clk) begin
+    valid <= valid_next;
+  end
+
+  // SLOTS
+  // Each slot has its own clock gate in place of a hold multiplexer on every bit. The gates leave
+  // rst out of their enable, since a slot clocked in reset would lose its word.
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic slot_clk;
     logic [70:0] stored;
+    logic [70:0] above;
+
+    if (index == SLOTS - 1) begin : g_top
+      assign above = '0;
+    end else begin : g_lower
+      assign above = slot[index + 1];
+    end
 
     clock_gate u_clock_gate (
       .clk     (clk),
-      .enable  ((push && write_select[slot]) || rst),
+      .enable  (load_input[index] || load_shift[index]),
       .scan_en (scan_en),
-      .gclk    (entry_clk)
+      .gclk    (slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      stored <= {write_address, write_data};
+    always_ff @(posedge slot_clk) begin
+      stored <= load_input[index] ? {write_address, write_data} : above;
     end
 
-    assign entry[slot] = stored;
+    assign slot[index] = stored;
   end
 
-  // HEAD
-  clock_gate u_head_clock_gate (
-    .clk     (clk),
-    .enable  (head_load || rst),
-    .scan_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_address <= source[70:64];
-    macro_data <= source[63:0];
-  end
+  assign macro_data = slot[0][63:0];
 
   // MACRO PORT
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      macro_enable <= 1'b0;
-      macro_write <= 1'b0;
+  always_comb begin
+    if (load_input[0]) begin
+      head_address_next = write_address;
+    end else if (load_shift[0]) begin
+      head_address_next = slot[1][70:64];
     end else begin
-      macro_enable <= read_next || head_valid_next;
-      macro_write <= !read_next && head_valid_next;
+      head_address_next = slot[0][70:64];
     end
-    macro_address <= read_next ? read_address : head_address_next;
+  end
+
+  always_ff @(posedge clk) begin
+    macro_enable <= read_due || valid_next[0];
+    macro_write <= !read_due && valid_next[0];
+    macro_address <= read_due ? read_address : head_address_next;
   end
 
 endmodule

@@ -9,7 +9,9 @@ module registration_tb;
   localparam int SHIFT_CYCLE = 200;
   localparam int BURST_FIRST = 35;
   localparam int BURST_WORDS = 17;
-  localparam int RESET_CYCLES = 16;
+  // The shortest rst of the block, which stays high two cycles longer than the pin's 16. The
+  // reference queue needs all of them to clear its power-up state.
+  localparam int RESET_CYCLES = 18;
   localparam int ABORT_CYCLE = 120;
   localparam int ABORTED_FRAME = 5;
 
