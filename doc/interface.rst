@@ -297,6 +297,14 @@ The readout belongs to its run from the moment the run ends. At that point
 counter is cleared. The readout then waits until the pipelines have drained,
 and a frame decided during that wait is skipped.
 
+A readout is pending from its run's end until its header is written, and
+under way from then until its last word has been written to the result FIFO.
+That end holds for ``readout_busy``, for refusing ``START``, for skipping
+frames and for dropping drift reports. For a fabric reset the readout stays
+under way until its last word has left the port, so a cut also counts the
+words still waiting in the FIFO and the output stage. The next readout's
+header waits for that point too.
+
 ``START`` while a run is active, or while a readout is pending or under way,
 is refused and counted in ``commands_refused``. ``STOP`` with no active run
 is refused and counted too. A ``STOP`` that ends a run that accepted no frame
@@ -444,7 +452,12 @@ the header, and reflects that cycle.
 
 Other bits are 0. ``readout_lost`` and ``readout_words_lost`` are cleared
 when the status packet is formed. An event in the same cycle is reported in
-the next status packet. Bit [57] of word 0 is reserved for a later stepping.
+the next status packet. A status formed around a cut in the readout's
+writing shows the readout either still busy, with the loss in the next
+packet, or ended with ``readout_lost`` set and its words counted, never ended
+without the loss. A status formed while a readout's last words wait at the
+port already shows ``readout_busy`` 0, and a cut then is reported in the
+next packet. Bit [57] of word 0 is reserved for a later stepping.
 
 Drift report
 ~~~~~~~~~~~~
@@ -581,10 +594,14 @@ during a core reset. ``res_valid`` is 0 during a fabric reset, and
      - The output stream and the result FIFO are reset on both sides, and
        ``res_valid`` is 0 until the release. The FIFO contents and the packet
        that was being sent are lost, and no abort word is sent. Packets still
-       pending in the result unit are kept and sent after the release. A readout that was under way is cut.
-       Its unsent words are counted in ``readout_words_lost``,
-       ``readout_lost`` is set, and every accumulator and sum is cleared by a
-       clear pass before a frame can be accepted again. Registers, counters,
+       pending in the result unit are kept and sent after the release. A
+       readout that was under way, as the cut counts it (Runs and lags), is
+       cut. Its unsent words are counted in ``readout_words_lost`` and
+       ``readout_lost`` is set. A cut before the readout's last word was
+       written is followed by a clear pass of every accumulator and sum
+       before a frame can be accepted again. A later cut finds them all read
+       and cleared, so it has no clear pass and a run started since keeps its
+       data. Registers, counters,
        the history and the run state are kept. A run that was active goes on.
    * - both
      - as ``rst_core_n``; no abort word is sent.

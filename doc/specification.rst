@@ -705,6 +705,11 @@ cycle. ``ro_data[63:0]`` becomes data word 2a and ``ro_data[127:64]`` word
 2a + 1. The readout ends when its last word is written to the FIFO, and
 ``count_clear`` is pulsed then.
 
+The sequencer then holds the readout's tail until the release pointer shows
+its last word sent. The tail is the unread words less the words of packets
+committed since, which queue behind it. A fabric reset in that time is a cut
+without a clear pass, and the next readout's grant waits for the tail to end.
+
 The unit uses ``ro_data_valid`` and counts the reads in flight, so it does
 not depend on the chain's latency.
 
@@ -788,10 +793,14 @@ gains the words not yet written plus the written words that have not left the
 port as the core side sees them. The count is exact when ``res_ready`` was
 low for the last four fabric cycles before the reset. Otherwise it can be up
 to three lower, for words sent while the reset passes its synchronizer, or up
-to four higher, for words whose release had not crossed to the core yet. After the reads
-still in the chain have returned, a clear pass with ``clear_history`` = 0
-zeroes every accumulator and sum. It holds off frame acceptance and the next
-readout, but a ``START`` is taken.
+to four higher, for words whose release had not crossed to the core yet.
+``readout_cut`` reaches ``status_counters`` one cycle after
+``readout_active`` falls, so the counters give a status formed in that cycle
+the cut as well. A cut before the readout's last write is followed, once the
+reads still in the chain have returned, by a clear pass with
+``clear_history`` = 0 that zeroes every accumulator and sum. It holds off
+frame acceptance and the next readout, but a ``START`` is taken. A cut of
+the tail has no clear pass.
 
 After a core reset the clear pass with ``clear_history`` = 1 starts one cycle
 after ``rst`` falls.

@@ -31,6 +31,7 @@ module packet_former #(
   input  logic        readout_active,
   output logic        readout_grant,
   input  logic [1:0]  readout_commit,
+  output logic [2:0]  packet_commit,
   input  logic        readout_word_valid,
   input  logic [64:0] readout_word,
   input  logic        run_active,
@@ -95,6 +96,8 @@ module packet_former #(
 
   assign commit = {start_status | readout_grant, start_reply | start_drift | start_status}
                 + {1'b0, readout_commit};
+
+  assign packet_commit = commit;
 
   always_ff @(posedge clk) begin
     if (rst | fifo_reset)

@@ -127,6 +127,7 @@ module packet_unit #(
   logic        readout_ready;
   logic        readout_start;
   logic        readout_active;
+  logic        readout_sending;
   logic        clearing;
   logic [15:0] run_accepted;
   logic [15:0] frames_skipped;
@@ -168,6 +169,7 @@ module packet_unit #(
   logic [LEVEL_BITS-1:0] room;
   logic [LEVEL_BITS-1:0] unread;
   logic [1:0]  readout_commit;
+  logic [2:0]  packet_commit;
   logic        readout_word_valid;
   logic [64:0] readout_word;
   logic        readout_cut;
@@ -184,6 +186,7 @@ module packet_unit #(
     .readout_grant      (readout_grant),
     .room               (room),
     .unread             (unread),
+    .packet_commit      (packet_commit),
     .header_run_number  (header_run_number),
     .header_skipped     (header_skipped),
     .run_accepted       (run_accepted),
@@ -199,6 +202,7 @@ module packet_unit #(
     .clear_history      (clear_history),
     .count_clear        (count_clear),
     .readout_active     (readout_active),
+    .readout_sending    (readout_sending),
     .clearing           (clearing),
     .readout_start      (readout_start),
     .readout_commit     (readout_commit),
@@ -279,10 +283,11 @@ module packet_unit #(
     .latched_lag_y      (latched_lag_y),
     .report_dropped     (report_dropped),
     .readout_busy       (readout_pending | readout_active),
-    .readout_ready      (readout_ready),
+    .readout_ready      (readout_ready & ~readout_sending),
     .readout_active     (readout_active),
     .readout_grant      (readout_grant),
     .readout_commit     (readout_commit),
+    .packet_commit      (packet_commit),
     .readout_word_valid (readout_word_valid),
     .readout_word       (readout_word),
     .run_active         (run_active),

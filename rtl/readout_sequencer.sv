@@ -10,6 +10,7 @@ module readout_sequencer #(
   input  logic                         readout_grant,
   input  logic [$clog2(FIFO_DEPTH):0] room,
   input  logic [$clog2(FIFO_DEPTH):0] unread,
+  input  logic [2:0]                   packet_commit,
   input  logic [15:0]                  header_run_number,
   input  logic [15:0]                  header_skipped,
   input  logic [15:0]                  run_accepted,
@@ -25,6 +26,7 @@ module readout_sequencer #(
   output logic                         clear_history,
   output logic                         count_clear,
   output logic                         readout_active,
+  output logic                         readout_sending,
   output logic                         clearing,
   output logic                         readout_start,
   output logic [1:0]                   readout_commit,
@@ -44,6 +46,7 @@ module readout_sequencer #(
     STATE_IDLE,
     STATE_READ,
     STATE_FINISH,
+    STATE_SEND,
     STATE_DRAIN
   } state_t;
 
@@ -64,6 +67,7 @@ module readout_sequencer #(
   logic [63:0] high_data;
   logic [12:0] words_left;
   logic [LEVEL_BITS-1:0] words_committed;
+  logic [LEVEL_BITS-1:0] words_behind;
 
   // SECTION FIELDS
   function automatic logic [3:0] section_code(input logic [3:0] index);
@@ -100,9 +104,14 @@ module readout_sequencer #(
   logic finish_go;
   logic data_low;
   logic return_end;
+  logic tail_left;
 
+  // A readout stays under way until its last word has left the port, as the
+  // release pointer shows it to this side. A cut after the last write finds
+  // every accumulator read and cleared, so it gets no clear pass.
   assign reading     = (state == STATE_READ) | (state == STATE_FINISH);
-  assign cut         = reading & fifo_reset;
+  assign tail_left   = (state == STATE_SEND) & (unread > words_behind);
+  assign cut         = (reading | tail_left) & fifo_reset;
   assign section_end = (address == 8'd255) & (section != LAST_SECTION);
   assign read_go     = (state == STATE_READ) & ~fifo_reset & phase & ~section_gap
                      & (room >= (section_end ? LEVEL_BITS'(3) : LEVEL_BITS'(2)));
@@ -153,9 +162,13 @@ module readout_sequencer #(
             state          <= STATE_DRAIN;
             readout_active <= 1'b0;
           end else if (finish_go) begin
-            state          <= STATE_IDLE;
+            state          <= STATE_SEND;
             readout_active <= 1'b0;
           end
+        end
+        STATE_SEND: begin
+          if (fifo_reset | ~tail_left)
+            state <= STATE_IDLE;
         end
         // drain after a cut
         default: begin
@@ -180,7 +193,8 @@ module readout_sequencer #(
 
   // A cut readout is over at once. Its drain and clear pass only hold off
   // frame acceptance and the next readout.
-  assign clearing = (state == STATE_CLEAR) | (state == STATE_DRAIN);
+  assign clearing        = (state == STATE_CLEAR) | (state == STATE_DRAIN);
+  assign readout_sending = state == STATE_SEND;
 
   // MACRO REQUESTS
   // Reads leave only in cycles with phase 0, so their data returns at least
@@ -242,13 +256,25 @@ module readout_sequencer #(
     end
   end
 
+  // Packets formed after the last write queue behind the readout's words,
+  // so those words are the unread ones less the words committed since.
+  always_ff @(posedge clk) begin
+    if (rst | finish_go)
+      words_behind <= '0;
+    else if (state == STATE_SEND)
+      words_behind <= words_behind + LEVEL_BITS'(packet_commit);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       readout_cut <= 1'b0;
       cut_words   <= 13'd0;
     end else begin
       readout_cut <= cut;
-      cut_words   <= words_left + 13'((unread < words_committed) ? unread : words_committed);
+      if (state == STATE_SEND)
+        cut_words <= 13'(unread - words_behind);
+      else
+        cut_words <= words_left + 13'((unread < words_committed) ? unread : words_committed);
     end
   end
 

@@ -51,18 +51,22 @@ module status_counters (
   end
 
   // CUT READOUTS
-  // Both are cleared by the status packet that reports them. A cut in the
-  // same cycle goes to the next packet.
+  // readout_cut follows the cut by one cycle, in which readout_active is
+  // already low. A status formed then must take the cut along, or it would
+  // show the readout ended but not lost, so both outputs include it.
+  logic        lost_seen;
+  logic [15:0] lost_words;
+
+  assign readout_lost       = lost_seen | readout_cut;
+  assign readout_words_lost = lost_words + (readout_cut ? {3'd0, cut_words} : 16'd0);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      readout_words_lost <= 16'd0;
-      readout_lost       <= 1'b0;
-    end else if (status_formed) begin
-      readout_words_lost <= readout_cut ? {3'd0, cut_words} : 16'd0;
-      readout_lost       <= readout_cut;
-    end else if (readout_cut) begin
-      readout_words_lost <= readout_words_lost + {3'd0, cut_words};
-      readout_lost       <= 1'b1;
+    if (rst | status_formed) begin
+      lost_seen  <= 1'b0;
+      lost_words <= 16'd0;
+    end else begin
+      lost_seen  <= readout_lost;
+      lost_words <= readout_words_lost;
     end
   end
 
