@@ -332,7 +332,8 @@ whose accept decision comes (cycle L + 230 or L + 231, see the specification,
 section Frame timing) at least 8 cycles after that
 point sees the new run state. A
 command within 8 cycles of a frame's decision may act before or after it: the
-order is free there.
+order is free there. Whichever order is taken, the frame's acceptance, the
+readout packet, the status packet and ``commands_refused`` all agree with it.
 
 Result stream
 -------------

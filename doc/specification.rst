@@ -658,8 +658,8 @@ the pins in cycle n. The table gives when each command acts.
    * - ``STATUS`` (header in n)
      - packet formed at the end of n + 3
    * - ``START``, ``STOP`` (header in n)
-     - run state changes at the end of n + 3, ``accept_request`` follows in
-       n + 5
+     - run state changes at the end of n + 3, ``accept_request`` is held low
+       from n + 3 by ``STOP`` and rises in n + 5 after ``START``
    * - malformed packet, stray data word, refused command
      - counted at the end of the cycle in which the parser or the run control
        decides it, so a status requested by a later header includes it
@@ -676,10 +676,16 @@ FIFO is formed one or two cycles later. ``readout_lost`` and
 Runs and readout
 ^^^^^^^^^^^^^^^^
 
-``accept_request`` is registered and is 1 while a run is active, has accepted
-fewer than ``RUN_FRAMES`` frames, no readout is pending or under way and no
-clear pass runs. A frame that is decided without being accepted while a
-readout is pending or under way counts in ``frames_skipped``.
+``accept_request`` is 1 while a run is active, has accepted fewer than
+``RUN_FRAMES`` frames, no readout is pending or under way and no clear pass
+runs. It is registered from the previous cycle's state and then ANDed with
+``run_accepted`` < ``RUN_FRAMES`` and the absence of ``stop_request`` in the
+cycle the resampler samples it (R + 26). A ``STOP`` or ``RUN_FRAMES`` write
+that ends the run at the end of R + 26 or earlier therefore comes before the
+frame, which is skipped. One that acts from R + 27 on comes after it, and a
+``STOP`` in the cycle of the acceptance that fills the run is refused and
+counted. A frame that is decided without being accepted while a readout is
+pending or under way counts in ``frames_skipped``.
 
 A readout counts as started when its run ends. ``runs_completed`` then counts
 it, the header takes the run number and ``frames_skipped``, and

@@ -33,10 +33,14 @@ module run_control (
   logic start_taken;
   logic stop_taken;
   logic run_full;
+  logic run_open;
 
-  assign start_taken = start_request & ~run_active & ~readout_pending & ~readout_active;
-  assign stop_taken  = stop_request & run_active;
+  // A STOP that meets the acceptance filling the run is refused, because the
+  // run has already ended on RUN_FRAMES in that cycle.
+  assign run_open    = run_accepted[14:0] < run_frames;
   assign run_full    = frame_accepted & ({1'b0, run_accepted[14:0]} + 16'd1 >= {1'b0, run_frames});
+  assign start_taken = start_request & ~run_active & ~readout_pending & ~readout_active;
+  assign stop_taken  = stop_request & run_active & ~run_full;
 
   assign start_refused = start_request & ~start_taken;
   assign stop_refused  = stop_request & ~stop_taken;
@@ -46,7 +50,7 @@ module run_control (
   // rewritten below the count already reached.
   logic run_end;
 
-  assign run_end = run_active & ~start_taken & (stop_taken | run_full | (run_accepted[14:0] >= run_frames));
+  assign run_end = run_active & ~start_taken & (stop_taken | run_full | ~run_open);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,13 +76,22 @@ module run_control (
   end
 
   // ACCEPTANCE
+  // The resampler samples accept_request in the cycle in which a STOP or a
+  // RUN_FRAMES write can end the run, so the register is gated by both there.
+  // stop_request replaces stop_taken to keep the adder of run_full off this
+  // path. That is safe because accept_ready implies an active run and
+  // run_full never falls in a decision cycle.
+  logic accept_ready;
+
   always_ff @(posedge clk) begin
     if (rst)
-      accept_request <= 1'b0;
+      accept_ready <= 1'b0;
     else
-      accept_request <= run_active & ~run_full & (run_accepted[14:0] < run_frames)
-                        & ~stop_taken & ~readout_pending & ~readout_active & ~clearing;
+      accept_ready <= run_active & ~run_full & run_open & ~stop_taken
+                      & ~readout_pending & ~readout_active & ~clearing;
   end
+
+  assign accept_request = accept_ready & ~stop_request & run_open;
 
   // SKIPPED FRAMES AND RUN NUMBER
   // The readout counts as started when its run ends, so its header takes
@@ -106,8 +119,9 @@ module run_control (
   // DRAIN BEFORE READOUT
   // pipe_busy rises only when an accepted frame's first word reaches the
   // history, some cycles after the frame was accepted. Accepted frames are
-  // therefore counted until their first accumulator write, so that a run's
-  // last frame cannot be overtaken by its readout.
+  // therefore counted from their frame_accepted cycle, which frames_in_flight
+  // does not yet include, until their first accumulator write, so that a
+  // run's last frame cannot be overtaken by its readout.
   always_ff @(posedge clk) begin
     if (rst)
       frames_in_flight <= 2'd0;
@@ -121,7 +135,8 @@ module run_control (
       readout_ready  <= 1'b0;
     end else begin
       pipe_busy_seen <= pipe_busy;
-      readout_ready  <= readout_pending & ~readout_start & ~clearing & ~pipe_busy & ~pipe_busy_seen & (frames_in_flight == 2'd0);
+      readout_ready  <= readout_pending & ~readout_start & ~clearing & ~pipe_busy & ~pipe_busy_seen
+                        & ~frame_accepted & (frames_in_flight == 2'd0);
     end
   end
 
