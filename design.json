@@ -91,7 +91,12 @@
       "+test=reset_sweep",
       "+test=reset_sweep +fabric_ns=1.9",
       "+test=reset_random +source=readout +seed=2 +verilator+rand+reset+2",
-      "+test=reset_random +source=workload +seed=3 +verilator+rand+reset+2"
+      "+test=reset_random +source=workload +seed=3 +verilator+rand+reset+2",
+      "+test=run_decision +command=stop",
+      "+test=run_decision +command=stop_status",
+      "+test=run_decision +command=run_frames",
+      "+test=ref_reset +words=queued",
+      "+test=ref_reset +words=single"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1129,6 +1129,471 @@ module lopperblade_tb;
     finish_case();
   endtask
 
+  // CASE MATERIAL
+  // The decision and reference tests reuse the reference words and the first
+  // frame of a case, so registration works on real data.
+  localparam logic [3:0] OP_REF = 4'd3;
+  localparam logic [7:0] REG_REF_SLOT = 8'h02;
+  localparam logic [7:0] REG_REPORT_ENABLE = 8'h04;
+  localparam int REFERENCE_WORDS = 128;
+  localparam int REFERENCE_PACKET = 32;
+
+  logic [63:0] case_reference [REFERENCE_WORDS];
+  logic [63:0] reference_image [REFERENCE_WORDS];
+  logic [17:0] case_frame [FRAME_WORDS];
+
+  task automatic take_case_material(string name);
+    bit loaded [REFERENCE_WORDS];
+    int references_left = 0;
+    int address = 0;
+    int quarter = 0;
+    int words = -1;
+    logic [63:0] value = 64'd0;
+
+    load_case(name, 1'b0);
+    for (int i = 0; i < stimulus_length; i++) begin
+      logic [17:0] word = stimulus[i][17:0];
+      if (stimulus[i][31:28] != STEP_WORD) continue;
+      case (word[17:16])
+        KIND_HEADER: begin
+          references_left = word[15:12] == OP_REF ? int'(word[11:7]) + 1 : 0;
+          address = int'(word[6:0]);
+          quarter = 0;
+        end
+        KIND_DATA: begin
+          if (references_left > 0) begin
+            value[16 * quarter +: 16] = word[15:0];
+            quarter++;
+            if (quarter == 4) begin
+              case_reference[address] = value;
+              loaded[address] = 1'b1;
+              address = (address + 1) % REFERENCE_WORDS;
+              quarter = 0;
+              references_left--;
+            end
+          end
+        end
+        KIND_FIRST: if (words < FRAME_WORDS) begin
+          case_frame[0] = word;
+          words = 1;
+        end
+        default: if (words > 0 && words < FRAME_WORDS) begin
+          case_frame[words] = word;
+          words++;
+        end
+      endcase
+    end
+    if (words < FRAME_WORDS) fail($sformatf("case %s has no complete frame", name));
+    for (int a = 0; a < REFERENCE_WORDS; a++)
+      if (!loaded[a]) fail($sformatf("case %s does not write reference word %0d", name, a));
+    reference_image = case_reference;
+  endtask
+
+  task automatic send_references(int address, int count);
+    drive(header(OP_REF, {5'(count - 1), 7'(address)}));
+    for (int i = 0; i < count; i++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        drive({KIND_DATA, reference_image[(address + i) % REFERENCE_WORDS][16 * quarter +: 16]});
+  endtask
+
+  task automatic send_reference_memory();
+    for (int address = 0; address < REFERENCE_WORDS; address += REFERENCE_PACKET)
+      send_references(address, REFERENCE_PACKET);
+  endtask
+
+  task automatic send_frame();
+    for (int i = 0; i < FRAME_WORDS; i++) drive(case_frame[i]);
+  endtask
+
+  task automatic read_channel_count();
+    int from = captured.size();
+    drive(header(OP_READ, {4'd0, REG_ID}));
+    wait_captured(from + 1, "identity reply");
+    lag_channels = int'(captured[from].data[7:0]);
+    if (captured[from].data[63:8] != {TYPE_REPLY, 4'd0, REG_ID, 16'd0, 24'h4c5801} || lag_channels < 6 || lag_channels > 8)
+      fail($sformatf("identity reply %016h", captured[from].data));
+  endtask
+
+  // RUN DECISION
+  // Identical frames give identical resampled pixels, so every accumulator
+  // is its product count times the product of one frame's pixels, taken from
+  // the sums of a calm run. A command near a frame's decision may land on
+  // either side of it, and the readout, both status packets and the refused
+  // count must all agree on the side.
+  localparam int DECISION_FIRST_OFFSET = 216;
+  localparam int DECISION_LAST_OFFSET = 236;
+  localparam int HISTORY_FRAMES = 4;
+
+  string decision_command = plusarg_string("command", "stop");
+  int resampled [2 * FRAME_WORDS];
+  int decision_runs = 0;
+  int decision_refused = 0;
+  int decision_skipped = 0;             // since the last run ended
+  bit frame_taken [int];                // accept flag by frame index
+  int command_first = 0;
+  int decision_first = 0;
+
+  // Raw lag k takes a product when frame t - k exists since the reset,
+  // binned lag k on the second frame of pair j when the whole pair was
+  // accepted, in this run or the last, and pair j - k exists.
+  function automatic int product_count(int section, int first, int accepted);
+    int count = 0;
+    if (section >= lag_channels) return accepted;
+    for (int frame = first; frame < first + accepted; frame++) begin
+      if (section < 4) begin
+        if (frame - section - 1 >= 0) count++;
+      end else if (frame % 2 == 1 && (frame - 1 >= first || (frame_taken.exists(frame - 1) && frame_taken[frame - 1])) && frame / 2 - (section - 1) >= 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic note_accepted(int first, int sent, int accepted);
+    for (int frame = first; frame < first + sent; frame++) frame_taken[frame] = frame < first + accepted;
+  endtask
+
+  task automatic check_decision_readout(int at, int first, int accepted, string what);
+    for (int section = 0; section <= lag_channels; section++) begin
+      int base = at + 1 + section * SECTION_WORDS;
+      int count = product_count(section, first, accepted);
+      if (captured[base].data[31:0] != 32'(count))
+        fail($sformatf("%s: readout section %0d counts %0d, expected %0d with %0d accepted frames",
+                       what, section, captured[base].data[31:0], count, accepted));
+      for (int word = 0; word < FRAME_WORDS; word++) begin
+        logic [63:0] want;
+        for (int half = 0; half < 2; half++) begin
+          longint pixel = longint'(resampled[2 * word + half]);
+          longint value;
+          if (section >= lag_channels) value = count * pixel;
+          else if (section < 4) value = count * pixel * pixel;
+          else value = 4 * count * pixel * pixel;
+          want[32 * half +: 32] = 32'(value);
+        end
+        if (captured[base + 1 + word].data != want)
+          fail($sformatf("%s: readout section %0d (count %0d) data word %0d expected %016h got %016h",
+                         what, section, count, word, want, captured[base + 1 + word].data));
+      end
+    end
+  endtask
+
+  task automatic check_decision_status(int at, int accepted, string what);
+    logic [63:0] first = captured[at].data;
+    logic [63:0] second = captured[at + 1].data;
+    logic [63:0] third = captured[at + 2].data;
+    if (first[63:60] != TYPE_STATUS || first[59] || first[58] || first[56] || first[55:48] != 8'(decision_refused) ||
+        first[47:0] != {16'd0, 32'(frames_complete)} || second != 64'd0 ||
+        third != {16'd0, 16'(decision_skipped), 16'(accepted), 16'(decision_runs)})
+      fail($sformatf("%s: status %016h %016h %016h, expected run_active 0, readout_busy 0, %0d refused, %0d frames, %0d skipped, %0d accepted, %0d runs",
+                     what, first, second, third, decision_refused, frames_complete, decision_skipped, accepted, decision_runs));
+  endtask
+
+  task automatic find_packets(int from, string what, output int readout_at, output int status_first, output int status_last);
+    int at = from;
+    readout_at = -1;
+    status_first = -1;
+    status_last = -1;
+    while (at < captured.size()) begin
+      case (captured[at].data[63:60])
+        TYPE_STATUS: begin
+          if (status_first < 0) status_first = at;
+          status_last = at;
+          at += 3;
+        end
+        TYPE_READOUT: begin
+          if (readout_at >= 0) fail({what, ": two readout packets"});
+          readout_at = at;
+          at += readout_length(lag_channels);
+        end
+        default: fail($sformatf("%s: unexpected packet %016h", what, captured[at].data));
+      endcase
+    end
+    if (readout_at < 0 || status_first == status_last) fail({what, ": readout or status missing"});
+  endtask
+
+  // One run of one or two frames, ended by a command sent offset cycles
+  // after the last frame's last input word, with a STATUS right behind it.
+  task automatic decision_point(int offset);
+    bit stop_command = decision_command != "run_frames";
+    int sent = decision_command == "stop" ? 1 : 2;
+    int length = readout_length(lag_channels);
+    string what;
+    int from;
+    int first;
+    int accepted;
+    int readout_at;
+    int status_first;
+    int status_last;
+    logic [63:0] readout_header;
+    logic [63:0] early;
+    int early_accepted;
+
+    if (stop_command) what = $sformatf("STOP header %0d cycles after the last input word", offset);
+    else what = $sformatf("RUN_FRAMES = 1 written %0d cycles after the last input word", offset);
+    what = {what, sent == 1 ? ", one frame in the run" : ", two frames in the run"};
+    step_note = what;
+
+    write_register(REG_RUN_FRAMES, decision_command == "stop" ? 32'd1 : 32'd16384);
+    drive(header(OP_START, 12'd0));
+    idle(8);
+    from = captured.size();
+    first = frames_complete;
+    send_frame();
+    if (decision_command == "run_frames") idle(QUIET_CYCLES);
+    if (sent == 2) send_frame();
+    if (stop_command) begin
+      idle(offset - 1);
+      drive(header(OP_STOP, 12'd0));
+    end else begin
+      idle(offset - 3);
+      write_register(REG_RUN_FRAMES, 32'd1);
+    end
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(from + length + 3, what);
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(from + length + 6, what);
+    idle(100);
+    if (captured.size() != from + length + 6)
+      fail($sformatf("%s: %0d words, expected a readout and two status packets", what, captured.size() - from));
+
+    // READOUT
+    find_packets(from, what, readout_at, status_first, status_last);
+    readout_header = captured[readout_at].data;
+    accepted = int'(readout_header[15:0]);
+    if (accepted != sent && accepted != sent - 1)
+      fail($sformatf("%s: readout counts %0d accepted frames of the %0d sent", what, accepted, sent));
+    if (readout_header[55:40] != 16'(decision_runs) || readout_header[31:16] != 16'(decision_skipped))
+      fail($sformatf("%s: readout header %016h, expected run %0d and %0d frames skipped", what, readout_header,
+                     decision_runs, decision_skipped));
+    check_decision_readout(readout_at, first, accepted, what);
+    note_accepted(first, sent, accepted);
+    if (accepted == sent) decision_first++;
+    else command_first++;
+
+    // STATUS BEHIND THE COMMAND
+    // A STOP has acted when this status is formed. A status that shows the
+    // run ended must show its final count.
+    early = captured[status_first].data;
+    early_accepted = int'(captured[status_first + 2].data[31:16]);
+    if (stop_command && early[59])
+      fail($sformatf("%s: status formed after the STOP acted shows run_active", what));
+    if (!early[59] && early_accepted != accepted)
+      fail($sformatf("%s: status shows the run ended with %0d accepted frames, the readout header counts %0d",
+                     what, early_accepted, accepted));
+    if (early[59] && early_accepted > accepted)
+      fail($sformatf("%s: status shows %0d accepted frames, the readout header counts %0d", what, early_accepted, accepted));
+
+    // SETTLED STATUS
+    decision_runs++;
+    if (decision_command == "stop" && accepted == sent) decision_refused++;
+    decision_skipped = sent - accepted;
+    check_decision_status(status_last, accepted, what);
+  endtask
+
+  task automatic run_decision();
+    int length;
+    int from;
+    int first;
+    bit lit = 1'b0;
+
+    if (decision_command != "stop" && decision_command != "stop_status" && decision_command != "run_frames")
+      fail({"unknown +command=", decision_command});
+    take_case_material(source_name);
+    read_channel_count();
+    length = readout_length(lag_channels);
+    send_reference_memory();
+    repeat (HISTORY_FRAMES) send_frame();
+    idle(TAIL_CYCLES);
+
+    // CALM RUN
+    step_note = "calm run";
+    from = captured.size();
+    write_register(REG_RUN_FRAMES, 32'd1);
+    drive(header(OP_START, 12'd0));
+    idle(8);
+    first = frames_complete;
+    send_frame();
+    wait_captured(from + length, "readout of the calm run");
+    if (captured[from].data[63:60] != TYPE_READOUT || captured[from].data[55:40] != 16'd0 || captured[from].data[31:0] != 32'd1)
+      fail($sformatf("readout header %016h, expected run 0 with one frame", captured[from].data));
+    for (int pixel = 0; pixel < 2 * FRAME_WORDS; pixel++) begin
+      resampled[pixel] = int'(captured[from + 1 + lag_channels * SECTION_WORDS + 1 + pixel / 2].data[32 * (pixel % 2) +: 32]);
+      if (resampled[pixel] != 0) lit = 1'b1;
+    end
+    if (!lit) fail("the calm run's sums are all 0");
+    check_decision_readout(from, first, 1, "calm run");
+    note_accepted(first, 1, 1);
+    decision_runs = 1;
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(from + length + 3, "status after the calm run");
+    check_decision_status(from + length, 1, "calm run");
+
+    // OFFSET SWEEP
+    for (int offset = DECISION_FIRST_OFFSET; offset <= DECISION_LAST_OFFSET; offset++) decision_point(offset);
+    step_note = "";
+    $display("%0d command offsets, %0d with the command first, %0d with the decision first",
+             command_first + decision_first, command_first, decision_first);
+  endtask
+
+  // REFERENCE WRITES ACROSS A CORE RESET
+  // A slot is first measured as loaded. Each point then writes old words
+  // (the loaded ones with their correlation peak moved, or one loud word),
+  // rewrites the loaded words around a core reset and measures again. A lost
+  // word leaves an old word behind, and the bench first makes sure that this
+  // changes the report.
+  localparam int REFERENCE_LAG = 5;
+  localparam int REFERENCE_FIRST = 64;
+  localparam int REFERENCE_COUNT = 16;
+  localparam int SINGLE_WORD = 65;
+  localparam int HEADER_OFFSET = 29;
+  localparam int RESET_FIRST_OFFSET = 94;
+  localparam int RESET_LAST_OFFSET = 104;
+
+  string reference_words = plusarg_string("words", "queued");
+
+  function automatic logic [63:0] moved_word(logic [63:0] word, int address);
+    logic [63:0] moved;
+    for (int half = 0; half < 2; half++) begin
+      int bin = address % 32 + 32 * half;
+      real real_part = real'(signed'(word[32 * half +: 16]));
+      real imaginary_part = real'(signed'(word[32 * half + 16 +: 16]));
+      real angle = -6.283185307179586 * bin * REFERENCE_LAG / 64.0;
+      int rotated_real = $rtoi($floor(real_part * $cos(angle) - imaginary_part * $sin(angle) + 0.5));
+      int rotated_imaginary = $rtoi($floor(real_part * $sin(angle) + imaginary_part * $cos(angle) + 0.5));
+      if (rotated_real > 32767) rotated_real = 32767;
+      if (rotated_real < -32768) rotated_real = -32768;
+      if (rotated_imaginary > 32767) rotated_imaginary = 32767;
+      if (rotated_imaginary < -32768) rotated_imaginary = -32768;
+      moved[32 * half +: 32] = {16'(rotated_imaginary), 16'(rotated_real)};
+    end
+    return moved;
+  endfunction
+
+  // A single old word must outweigh the others, so both of its bins are
+  // inverted and raised to nearly full scale.
+  function automatic logic [63:0] loud_word(logic [63:0] word);
+    logic [63:0] loud;
+    for (int half = 0; half < 2; half++) begin
+      real real_part = real'(signed'(word[32 * half +: 16]));
+      real imaginary_part = real'(signed'(word[32 * half + 16 +: 16]));
+      real magnitude = $sqrt(real_part * real_part + imaginary_part * imaginary_part);
+      if (magnitude == 0.0) begin
+        real_part = -1.0;
+        magnitude = 1.0;
+      end
+      loud[32 * half +: 16] = 16'($rtoi(-30000.0 * real_part / magnitude));
+      loud[32 * half + 16 +: 16] = 16'($rtoi(-30000.0 * imaginary_part / magnitude));
+    end
+    return loud;
+  endfunction
+
+  task automatic write_old_words(int address, int count);
+    for (int i = 0; i < count; i++)
+      reference_image[address + i] = count == 1 ? loud_word(case_reference[address])
+                                                : moved_word(case_reference[address + i], address + i);
+    send_references(address, count);
+    for (int i = 0; i < count; i++) reference_image[address + i] = case_reference[address + i];
+  endtask
+
+  // Slot 1 for one frame with reports on, and back to slot 0.
+  task automatic measure_report(string what, output logic [31:0] fields);
+    int from;
+    write_register(REG_REF_SLOT, 32'd1);
+    write_register(REG_REPORT_ENABLE, 32'd1);
+    idle(4);
+    from = captured.size();
+    send_frame();
+    wait_captured(from + 1, {what, ", drift report"});
+    write_register(REG_REPORT_ENABLE, 32'd0);
+    write_register(REG_REF_SLOT, 32'd0);
+    idle(600);
+    if (captured.size() != from + 1 || captured[from].data[63:60] != TYPE_REPORT)
+      fail($sformatf("%s: %0d words, expected one drift report", what, captured.size() - from));
+    fields = captured[from].data[31:0];
+  endtask
+
+  task automatic run_ref_reset();
+    logic [31:0] loaded_report;
+    logic [31:0] old_report;
+    logic [31:0] single_report;
+    logic [31:0] fields;
+    string what;
+
+    take_case_material(source_name);
+    send_reference_memory();
+    measure_report("slot 1 as loaded", loaded_report);
+
+    // SENSITIVITY
+    // The report must change when only the last 13 words of the block, or
+    // only the single word, are old.
+    write_old_words(REFERENCE_FIRST + 3, REFERENCE_COUNT - 3);
+    measure_report("slot 1 with 13 old words", old_report);
+    send_references(REFERENCE_FIRST + 3, REFERENCE_COUNT - 3);
+    write_old_words(SINGLE_WORD, 1);
+    measure_report("slot 1 with one old word", single_report);
+    send_references(SINGLE_WORD, 1);
+    if (old_report == loaded_report || single_report == loaded_report)
+      fail($sformatf("old reference words leave the drift report unchanged (%08h, %08h, %08h)",
+                     loaded_report, old_report, single_report));
+    $display("drift report %08h as loaded, %08h with 13 old words, %08h with word %0d old",
+             loaded_report, old_report, single_report, SINGLE_WORD);
+
+    if (reference_words != "queued" && reference_words != "single") fail({"unknown +words=", reference_words});
+
+    // WORDS QUEUED BEHIND A READ WINDOW
+    if (reference_words == "queued") for (int offset = RESET_FIRST_OFFSET; offset <= RESET_LAST_OFFSET; offset++) begin
+      what = $sformatf("core reset %0d cycles after the last input word, REF words %0d to %0d in its read window",
+                       offset, REFERENCE_FIRST, REFERENCE_FIRST + REFERENCE_COUNT - 1);
+      step_note = what;
+      write_old_words(REFERENCE_FIRST, REFERENCE_COUNT);
+      idle(16);
+      send_frame();
+      idle(HEADER_OFFSET - 1);
+      send_references(REFERENCE_FIRST, REFERENCE_COUNT);
+      idle(offset - HEADER_OFFSET - 1 - 4 * REFERENCE_COUNT);
+      reset_core(core_reset_length());
+      idle(CLEAR_CYCLES);
+      send_references(REFERENCE_FIRST + REFERENCE_COUNT, REFERENCE_COUNT);
+      measure_report(what, fields);
+      if (fields != loaded_report)
+        fail($sformatf("%s: drift report %08h, expected %08h as loaded (%08h with 13 old words)",
+                       what, fields, loaded_report, old_report));
+    end
+
+    // ONE WORD AT THE RESET
+    // At -1 the last data word is at the pins as the reset falls, so it is
+    // ignored and the old word stays.
+    if (reference_words == "single") for (int delay = -1; delay <= 3; delay++) begin
+      logic [63:0] word = case_reference[SINGLE_WORD];
+      what = $sformatf("core reset %0d cycles after the edge that takes the last data word of a one-word REF", delay);
+      step_note = what;
+      write_old_words(SINGLE_WORD, 1);
+      idle(600);
+      drive(header(OP_REF, {5'd0, 7'(SINGLE_WORD)}));
+      for (int quarter = 0; quarter < 3; quarter++) drive({KIND_DATA, word[16 * quarter +: 16]});
+      if (delay < 0) begin
+        core_reset_begin();
+        drive({KIND_DATA, word[63:48]});
+        reset_core(core_reset_length() - 1);
+      end else begin
+        drive({KIND_DATA, word[63:48]});
+        idle(delay);
+        reset_core(core_reset_length());
+      end
+      idle(CLEAR_CYCLES);
+      measure_report(what, fields);
+      if (fields != (delay < 0 ? single_report : loaded_report))
+        fail($sformatf("%s: drift report %08h, expected %08h (%08h with the old word)", what, fields,
+                       delay < 0 ? single_report : loaded_report, single_report));
+      send_references(SINGLE_WORD, 1);
+    end
+    step_note = "";
+    if (reference_words == "queued")
+      $display("%0d core reset offsets behind a read window", RESET_LAST_OFFSET - RESET_FIRST_OFFSET + 1);
+    else
+      $display("5 core reset offsets around a one-word REF");
+  endtask
+
   // SLOW FABRIC CLOCK
   // The case is played once more after both resets, with clk_fabric slowed
   // and single words taken between pauses. At 800 MHz the read side takes
@@ -1167,6 +1632,8 @@ module lopperblade_tb;
     case (test_name)
       "reset_sweep": run_reset_sweep();
       "reset_random": run_reset_random();
+      "run_decision": run_decision();
+      "ref_reset": run_ref_reset();
       default: begin
         load_case(test_name, 1'b1);
         comparing = 1'b1;
