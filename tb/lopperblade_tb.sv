@@ -1061,6 +1061,184 @@ module lopperblade_tb;
              sweep_points, end_cuts);
   endtask
 
+  // FABRIC RESETS AT THE END OF A READOUT
+  longint fabric_fall_cycle = 0;
+
+  always @(negedge rst_fabric_n) fabric_fall_cycle = core_cycle;
+
+  task automatic identify();
+    drive(header(OP_READ, {4'd0, REG_ID}));
+    wait_captured(1, "identity reply");
+    lag_channels = int'(captured[0].data[7:0]);
+    if (captured[0].data[63:8] != {TYPE_REPLY, 4'd0, REG_ID, 16'd0, 24'h4c5801} || lag_channels < 6 || lag_channels > 8)
+      fail($sformatf("identity reply %016h", captured[0].data));
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(4, "first status");
+    expect_words(1, status_words(), 3, "first status");
+    settled = 4;
+  endtask
+
+  task automatic complete_readout(string what);
+    int length = readout_length(lag_channels);
+    int from;
+    idle(CLEAR_CYCLES);
+    check_settled(what);
+    from = captured.size();
+    start_readout();
+    wait_captured(from + length, what);
+    expect_words(from, readout_words(runs_started - 1), length, what);
+    settled = from + length;
+    idle(TAIL_CYCLES);
+    check_settled(what);
+  endtask
+
+  // The last words of a readout can still wait in the result FIFO after the
+  // core side has written them all. res_ready is held low for 30 fabric
+  // cycles before the reset, so every unsent word must be counted exactly.
+  task automatic readout_tail_point(int left);
+    int length = readout_length(lag_channels);
+    int sent = length - left;
+    int held = $rtoi($ceil(30.0 * fabric_period / core_period));
+    word_list_t expected_status;
+    int reply_at;
+
+    step_note = $sformatf("fabric reset with %0d of %0d readout words left and res_ready low", left, length);
+    idle(CLEAR_CYCLES);
+    check_settled("before the readout");
+    captured.delete();
+    settled = 0;
+
+    ready_hold_after = sent;
+    start_readout();
+    wait_captured(sent, "readout words");
+    idle(held);
+    expect_words(0, readout_words(runs_started - 1), sent, "readout");
+    schedule_fabric_reset(0, fabric_reset_length());
+    wait_fabric_release();
+    wait_quiet(CLEAR_CYCLES);
+
+    status_lost = left > 0;
+    status_words_lost = left;
+    expected_status = status_words();
+    status_lost = 1'b0;
+    status_words_lost = 0;
+    drive(header(OP_READ, {4'd0, REG_PRODUCT_SHIFT}));
+    wait_reply(sent, REG_PRODUCT_SHIFT, "register reply", reply_at);
+    if (reply_at != sent) fail($sformatf("%0d words after the release", reply_at - sent));
+    expect_words(reply_at, {reply_word(REG_PRODUCT_SHIFT, product_shift)}, 1, "register reply");
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(reply_at + 4, "status");
+    if (captured[reply_at + 1].data[56] != (left > 0) || int'(captured[reply_at + 2].data[15:0]) != left)
+      fail($sformatf("status shows readout_lost %0d and readout_words_lost %0d, expected %0d and %0d",
+                     captured[reply_at + 1].data[56], captured[reply_at + 2].data[15:0], left > 0, left));
+    expect_words(reply_at + 1, expected_status, 3, "status");
+    settled = reply_at + 4;
+  endtask
+
+  // Remainders inside the FIFO and its output stage, around its depth, and
+  // with the core side still writing. With none left the readout is
+  // complete and nothing may be reported lost.
+  task automatic run_readout_tail();
+    int lefts [] = '{0, 3, 12, 25, 1, 8, 17, 31, 32, 33, 34, 64};
+    foreach (lefts[i]) readout_tail_point(lefts[i]);
+    step_note = "readout after the cuts";
+    complete_readout("complete readout");
+    $display("%0d fabric resets with res_ready low near the end of a readout", lefts.size());
+  endtask
+
+  // A STATUS takes effect while a fabric reset cuts a readout. The status
+  // packet must show the cut whole (readout_busy 0 with readout_lost and the
+  // words) or not at all (readout_busy 1), and the next one then shows it.
+  // The reset is placed first and the header is moved in whole core cycles,
+  // because moving the reset would step in fabric cycles and could skip the
+  // one core cycle in which the cut and the status meet.
+  task automatic status_cut_point(int sent, int lead, inout int whole, inout int late);
+    int length = readout_length(lag_channels);
+    int ahead = $rtoi($ceil(16.0 * core_period / fabric_period));
+    longint header_cycle;
+    word_list_t expected_status;
+    int run_number;
+    int cut;
+    int reply_at;
+    int exact;
+    int lost [2];
+    int counts [2];
+    bit busy;
+
+    step_note = $sformatf("STATUS header %0d core cycles after a fabric reset was set %0d fabric cycles ahead", lead, ahead);
+    idle(CLEAR_CYCLES);
+    check_settled("before the readout");
+    captured.delete();
+    settled = 0;
+    start_readout();
+    run_number = runs_started - 1;
+    wait_captured(sent, "readout words");
+
+    schedule_fabric_reset(ahead, fabric_reset_length());
+    idle(lead);
+    header_cycle = core_cycle;
+    drive(header(OP_STATUS, 12'd0));
+    wait_fabric_release();
+    step_note = $sformatf("rst_fabric_n falling %0d core cycles after a STATUS header, %0d readout words sent first",
+                          fabric_fall_cycle - header_cycle, sent);
+    wait_quiet(CLEAR_CYCLES);
+
+    // CUT READOUT, THEN THE STATUS
+    cut = captured.size() - 3;
+    if (cut < sent || cut >= length)
+      fail($sformatf("%0d words in all, not a cut readout and a status packet", captured.size()));
+    expect_words(0, readout_words(run_number), cut, "cut readout");
+    if (captured[cut].data[63:60] != TYPE_STATUS)
+      fail($sformatf("word %0d after the readout words is %016h, not a status packet", cut, captured[cut].data));
+
+    expected_status = status_words();
+    drive(header(OP_READ, {4'd0, REG_PRODUCT_SHIFT}));
+    wait_reply(cut + 3, REG_PRODUCT_SHIFT, "register reply", reply_at);
+    drive(header(OP_STATUS, 12'd0));
+    wait_captured(reply_at + 4, "second status");
+    settled = reply_at + 4;
+
+    // CUT SHOWN WHOLE, ONCE
+    for (int packet = 0; packet < 2; packet++) begin
+      int first = packet == 0 ? cut : reply_at + 1;
+      logic [63:0] free_bits = packet == 0 ? READOUT_BUSY_BIT | READOUT_LOST_BIT : READOUT_LOST_BIT;
+      lost[packet] = int'(captured[first].data[56]);
+      counts[packet] = int'(captured[first + 1].data[15:0]);
+      if (((captured[first].data ^ expected_status[0]) & ~free_bits) != 64'd0 ||
+          captured[first + 1].data[63:16] != expected_status[1][63:16] || captured[first + 2].data != expected_status[2])
+        fail($sformatf("status packet %0d is %016h %016h %016h", packet, captured[first].data,
+                       captured[first + 1].data, captured[first + 2].data));
+    end
+    busy = captured[cut].data[58];
+    if (busy == lost[0])
+      fail($sformatf("status after %0d of %0d readout words shows readout_busy %0d with readout_lost %0d and %0d words lost",
+                     cut, length, busy, lost[0], counts[0]));
+    exact = length - cut;
+    if (lost[0] + lost[1] != 1 || (lost[0] == 0 && counts[0] != 0) || (lost[1] == 0 && counts[1] != 0))
+      fail($sformatf("readout_lost %0d and %0d with %0d and %0d words lost", lost[0], lost[1], counts[0], counts[1]));
+    if (counts[0] + counts[1] < exact - 3 || counts[0] + counts[1] > exact + 4)
+      fail($sformatf("%0d words lost, expected %0d", counts[0] + counts[1], exact));
+    if (busy) late++;
+    else whole++;
+  endtask
+
+  // The header goes from about 16 core cycles before the reset to about 16
+  // after it, well past both edges of the cycle in which the cut meets the
+  // status, so both outcomes must appear.
+  task automatic run_status_cut();
+    int whole = 0;
+    int late = 0;
+    for (int lead = 0; lead <= 32; lead++) status_cut_point(100, lead, whole, late);
+    step_note = "";
+    if (whole == 0 || late == 0)
+      fail($sformatf("of the statuses around a cut %0d show it whole and %0d leave it to the next, so the window misses the cut",
+                     whole, late));
+    step_note = "readout after the cuts";
+    complete_readout("complete readout");
+    $display("%0d statuses around a fabric reset in a readout: %0d show the cut, %0d leave it to the next", whole + late,
+             whole, late);
+  endtask
+
   // RESETS AT RANDOM POINTS
   // The source case is cut by a drawn reset at a drawn step and replayed
   // from its start each time. Only the last, uncut pass is compared with
@@ -1165,7 +1343,19 @@ module lopperblade_tb;
     grace_pending = 1'b0;
 
     case (test_name)
-      "reset_sweep": run_reset_sweep();
+      "reset_sweep": begin
+        run_reset_sweep();
+        run_readout_tail();
+        run_status_cut();
+      end
+      "reset_tail": begin
+        identify();
+        run_readout_tail();
+      end
+      "reset_status": begin
+        identify();
+        run_status_cut();
+      end
       "reset_random": run_reset_random();
       default: begin
         load_case(test_name, 1'b1);
