@@ -81,22 +81,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=readout",
+      "+test=readout +then=run_decision",
       "+test=refswap",
       "+test=backpressure +seed=1 +slow_fabric_ns=32",
       "+test=malformed",
       "+test=limits",
-      "+test=reset_core",
+      "+test=reset_core +then=ref_reset",
       "+test=reset_fabric",
       "+test=reset_sweep",
       "+test=reset_sweep +fabric_ns=1.9",
       "+test=reset_random +source=readout +seed=2 +verilator+rand+reset+2",
-      "+test=reset_random +source=workload +seed=3 +verilator+rand+reset+2",
-      "+test=run_decision +command=stop",
-      "+test=run_decision +command=stop_status",
-      "+test=run_decision +command=run_frames",
-      "+test=ref_reset +words=queued",
-      "+test=ref_reset +words=single"
+      "+test=reset_random +source=workload +seed=3 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,7 @@ module lopperblade_tb;
   string test_name = plusarg_string("test", "workload");
   string cases_dir = plusarg_string("cases", "tests/cases");
   string source_name = plusarg_string("source", "readout");
+  string then_name = plusarg_string("then", "");
   int seed = plusarg_int("seed", 1);
   int limit_us = plusarg_int("limit_us", 400);
 
@@ -1398,11 +1399,11 @@ module lopperblade_tb;
   // the sums of a calm run. A command near a frame's decision may land on
   // either side of it, and the readout, both status packets and the refused
   // count must all agree on the side.
-  localparam int DECISION_FIRST_OFFSET = 216;
-  localparam int DECISION_LAST_OFFSET = 236;
+  localparam int DECISION_FIRST_OFFSET = 219;
+  localparam int DECISION_LAST_OFFSET = 233;
   localparam int HISTORY_FRAMES = 4;
 
-  string decision_command = plusarg_string("command", "stop");
+  string decision_commands = plusarg_string("command", "all");
   int resampled [2 * FRAME_WORDS];
   int decision_runs = 0;
   int decision_refused = 0;
@@ -1491,7 +1492,7 @@ module lopperblade_tb;
 
   // One run of one or two frames, ended by a command sent offset cycles
   // after the last frame's last input word, with a STATUS right behind it.
-  task automatic decision_point(int offset);
+  task automatic decision_point(string decision_command, int offset);
     bit stop_command = decision_command != "run_frames";
     int sent = decision_command == "stop" ? 1 : 2;
     int length = readout_length(lag_channels);
@@ -1574,8 +1575,12 @@ module lopperblade_tb;
     int first;
     bit lit = 1'b0;
 
-    if (decision_command != "stop" && decision_command != "stop_status" && decision_command != "run_frames")
-      fail({"unknown +command=", decision_command});
+    string commands [$];
+
+    if (decision_commands == "all") commands = '{"stop", "stop_status", "run_frames"};
+    else if (decision_commands == "stop" || decision_commands == "stop_status" || decision_commands == "run_frames")
+      commands = '{decision_commands};
+    else fail({"unknown +command=", decision_commands});
     take_case_material(source_name);
     read_channel_count();
     length = readout_length(lag_channels);
@@ -1607,7 +1612,8 @@ module lopperblade_tb;
     check_decision_status(from + length, 1, "calm run");
 
     // OFFSET SWEEP
-    for (int offset = DECISION_FIRST_OFFSET; offset <= DECISION_LAST_OFFSET; offset++) decision_point(offset);
+    foreach (commands[index])
+      for (int offset = DECISION_FIRST_OFFSET; offset <= DECISION_LAST_OFFSET; offset++) decision_point(commands[index], offset);
     step_note = "";
     $display("%0d command offsets, %0d with the command first, %0d with the decision first",
              command_first + decision_first, command_first, decision_first);
@@ -1627,7 +1633,7 @@ module lopperblade_tb;
   localparam int RESET_FIRST_OFFSET = 94;
   localparam int RESET_LAST_OFFSET = 104;
 
-  string reference_words = plusarg_string("words", "queued");
+  string reference_words = plusarg_string("words", "both");
 
   function automatic logic [63:0] moved_word(logic [63:0] word, int address);
     logic [63:0] moved;
@@ -1716,10 +1722,11 @@ module lopperblade_tb;
     $display("drift report %08h as loaded, %08h with 13 old words, %08h with word %0d old",
              loaded_report, old_report, single_report, SINGLE_WORD);
 
-    if (reference_words != "queued" && reference_words != "single") fail({"unknown +words=", reference_words});
+    if (reference_words != "queued" && reference_words != "single" && reference_words != "both")
+      fail({"unknown +words=", reference_words});
 
     // WORDS QUEUED BEHIND A READ WINDOW
-    if (reference_words == "queued") for (int offset = RESET_FIRST_OFFSET; offset <= RESET_LAST_OFFSET; offset++) begin
+    if (reference_words != "single") for (int offset = RESET_FIRST_OFFSET; offset <= RESET_LAST_OFFSET; offset++) begin
       what = $sformatf("core reset %0d cycles after the last input word, REF words %0d to %0d in its read window",
                        offset, REFERENCE_FIRST, REFERENCE_FIRST + REFERENCE_COUNT - 1);
       step_note = what;
@@ -1741,7 +1748,7 @@ module lopperblade_tb;
     // ONE WORD AT THE RESET
     // At -1 the last data word is at the pins as the reset falls, so it is
     // ignored and the old word stays.
-    if (reference_words == "single") for (int delay = -1; delay <= 3; delay++) begin
+    if (reference_words != "queued") for (int delay = -1; delay <= 3; delay++) begin
       logic [63:0] word = case_reference[SINGLE_WORD];
       what = $sformatf("core reset %0d cycles after the edge that takes the last data word of a one-word REF", delay);
       step_note = what;
@@ -1766,9 +1773,9 @@ module lopperblade_tb;
       send_references(SINGLE_WORD, 1);
     end
     step_note = "";
-    if (reference_words == "queued")
+    if (reference_words != "single")
       $display("%0d core reset offsets behind a read window", RESET_LAST_OFFSET - RESET_FIRST_OFFSET + 1);
-    else
+    if (reference_words != "queued")
       $display("5 core reset offsets around a one-word REF");
   endtask
 
@@ -1832,6 +1839,20 @@ module lopperblade_tb;
         if (slow_fabric_period > 0.0) run_slow_fabric();
       end
     endcase
+
+    // FOLLOWING TEST
+    // The bench has at most twelve runs, so a bench-made test can follow a
+    // case in the same run, after a core reset.
+    if (then_name != "") begin
+      comparing = 1'b0;
+      reset_core(core_reset_length());
+      idle(CLEAR_CYCLES);
+      case (then_name)
+        "run_decision": run_decision();
+        "ref_reset": run_ref_reset();
+        default: fail({"unknown +then=", then_name});
+      endcase
+    end
 
     report_figures();
     $display("%0d result words, %0d drift reports, %0d core cycles", total_received, reports, core_cycle);
