@@ -296,12 +296,18 @@ views-check: views
 	exit $$failed
 
 # FOUR-STATE RESET CHECK
-.PHONY: four-state
-
-# FOUR_STATE_RTL names a patched copy of the RTL (the derivative's); empty means rtl/.
+# four-state simulates the revision's final netlist with the kit's cell models. four-state-rtl
+# runs the same harness on the RTL, or on the patched copy that FOUR_STATE_RTL names, and
+# is no sign-off check.
+FOUR_STATE_NETLIST ?= $(RESULTS)/9_final.v
 FOUR_STATE_RTL ?=
 
+.PHONY: four-state four-state-rtl
+
 four-state:
+	python3 scripts/four_state.py --netlist $(FOUR_STATE_NETLIST) --work $(RESULTS)/four_state
+
+four-state-rtl:
 	python3 scripts/four_state.py $(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL))
 
 # CLOCK TREE MEASUREMENT

@@ -70,7 +70,7 @@ l8-signoff: $(L8_STAMP)
 	$(SIGNOFF) run $(L8_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/l8 \
 	  || { echo "FAIL signoff run $(L8_CONFIG)"; failed=1; }; \
 	for check in clock-check scan-shift four-state; do \
-	  $(L8_MAKE) $$check FOUR_STATE_RTL=$(L8_SOURCE)/rtl || { echo "FAIL make l8-$$check"; failed=1; }; \
+	  $(L8_MAKE) $$check || { echo "FAIL make l8-$$check"; failed=1; }; \
 	done; \
 	openroad -python -exit scripts/check_floorplan.py $(L8_RESULTS)/9_final.odb --macros 14 --die $(L8_DIE) \
 	  || { echo "FAIL check_floorplan"; failed=1; }; \

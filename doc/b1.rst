@@ -261,7 +261,7 @@ Build
 * ``b1-cases`` writes ``tests/cases_b1`` with the patched generator.
 * ``b1-function`` runs the B1 sign-off on lock, design, bench, coverage and
   mutants.
-* ``b1-four-state`` runs the four-state reset check on the patched RTL.
+* ``b1-four-state`` runs the four-state reset check on B1's final netlist.
 
 ``eco/lopperblade_b1.json`` is the design file of the stepping. It names the
 copy under ``build/``, so these targets need ``BUILD`` at its default.

@@ -46,8 +46,9 @@ b1-function: $(B1_STAMP)
 	  --out $(BUILD)/signoff/b1_function
 
 # FOUR-STATE RESET CHECK
-b1-four-state: $(B1_STAMP)
-	python3 scripts/four_state.py --rtl $(B1_SOURCE)/rtl
+# The base's harness on B1's final netlist.
+b1-four-state:
+	python3 scripts/four_state.py --netlist $(B1_RESULTS)/9_final.v --work $(B1_RESULTS)/four_state
 
 # LAYOUT EDIT
 # The spare cells of the base's final database are connected by flow/eco_b1.tcl, and only

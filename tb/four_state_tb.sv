@@ -1,7 +1,8 @@
 `timescale 1ps / 1fs
 
 module four_state_tb #(
-  parameter int LAG_CHANNELS = 6
+  parameter int LAG_CHANNELS = 6,
+  parameter bit GATE_LEVEL = 1'b0
 );
 
   // CLOCKS AND LENGTHS
@@ -46,23 +47,42 @@ module four_state_tb #(
   logic [63:0] res_data;
   logic        res_last;
 
-  lopperblade #(
-    .LAG_CHANNELS (LAG_CHANNELS)
-  ) dut (
-    .clk_core     (clk_core),
-    .clk_fabric   (clk_fabric),
-    .rst_core_n   (rst_core_n),
-    .rst_fabric_n (rst_fabric_n),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .px_valid     (px_valid),
-    .px_data      (px_data),
-    .res_valid    (res_valid),
-    .res_ready    (res_ready),
-    .res_data     (res_data),
-    .res_last     (res_last)
-  );
+  // A netlist has no parameters, so it is connected by its ports only.
+  if (GATE_LEVEL) begin : g_netlist
+    lopperblade dut (
+      .clk_core     (clk_core),
+      .clk_fabric   (clk_fabric),
+      .rst_core_n   (rst_core_n),
+      .rst_fabric_n (rst_fabric_n),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in),
+      .scan_out     (scan_out),
+      .px_valid     (px_valid),
+      .px_data      (px_data),
+      .res_valid    (res_valid),
+      .res_ready    (res_ready),
+      .res_data     (res_data),
+      .res_last     (res_last)
+    );
+  end else begin : g_rtl
+    lopperblade #(
+      .LAG_CHANNELS (LAG_CHANNELS)
+    ) dut (
+      .clk_core     (clk_core),
+      .clk_fabric   (clk_fabric),
+      .rst_core_n   (rst_core_n),
+      .rst_fabric_n (rst_fabric_n),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in),
+      .scan_out     (scan_out),
+      .px_valid     (px_valid),
+      .px_data      (px_data),
+      .res_valid    (res_valid),
+      .res_ready    (res_ready),
+      .res_data     (res_data),
+      .res_last     (res_last)
+    );
+  end
 
   // CLOCKS
   initial begin

@@ -40,5 +40,38 @@ else
     fi
 fi
 
+# NETLIST
+# Given a netlist, the same judgement runs on it unchanged and with the res_valid port
+# flop cut from its reset, which must fail on res_valid at the first judged edge.
+netlist=${1:-}
+if [ -n "$netlist" ]; then
+    output=$(python3 scripts/four_state.py --netlist "$netlist" --work "$work/unchanged" 2>&1)
+    status=$?
+    echo "$output" | sed 's/^/     /'
+    if [ $status -eq 0 ] && grep -q "^PASS four-state:" <<<"$output"; then
+        echo "ok   netlist unchanged: PASS"
+        passed=$((passed + 1))
+    else
+        echo "miss netlist unchanged: did not pass (exit $status)"
+        failed=$((failed + 1))
+    fi
+
+    if python3 tests/flow/four_state_faults.py "$netlist" "$work/res_valid_unreset.v"; then
+        output=$(python3 scripts/four_state.py --netlist "$work/res_valid_unreset.v" --work "$work/fault" 2>&1)
+        status=$?
+        echo "$output" | sed 's/^/     /'
+        if [ $status -ne 0 ] && grep -q "^FAIL res_valid is x at 5.317 ns" <<<"$output" && grep -q "^FAIL four-state:" <<<"$output"; then
+            echo "ok   netlist res_valid_unreset: FAIL names res_valid at the first judged edge"
+            passed=$((passed + 1))
+        else
+            echo "miss netlist res_valid_unreset: no FAIL for res_valid at 5.317 ns (exit $status)"
+            failed=$((failed + 1))
+        fi
+    else
+        echo "miss netlist res_valid_unreset: the fault could not be made"
+        failed=$((failed + 1))
+    fi
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

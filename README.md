@@ -29,8 +29,13 @@ stamps), so the figures of run 16's records stand for run 17.
   applicable. Every [frozen] item passes with 0 changes, layer/M1 included;
   0 cells added, removed, moved or resized; 0 V1 places added or dropped;
   XOR through M1 clean.
-* The project's clock, scan shift, four-state and floorplan checks and both
-  revisions' views with their read-back pass.
+* The project's clock, scan shift and floorplan checks and both revisions'
+  views with their read-back pass.
+* The four-state reset check simulates each revision's final netlist and has
+  not been run on run 17's or run L8-1's. On the base's synthesized netlist
+  it fails: `res_valid` and `res_last` turn unknown three fabric cycles after
+  the reset, because the result FIFO's write pointer (bits 2 to 0) is
+  cleared through a multiplexer without a reset and stays unknown in gates.
 
 The eight-channel derivative `lopperblade-l8` is in its first full pass,
 run L8-1 (runs/l8-1.rst, from the checkout at commits 71cd4ae to the head;
@@ -132,8 +137,7 @@ Closed:
   neighbours (flow/stub_b1.py). Its [frozen] table passes, layer/M1
   included, and the XOR through M1 is clean (run 17).
 * Project checks on run 17's final database: scan shift through 8 chains of
-  18,758 flops, four-state, and the floorplan, scan, spare and SLVT check
-  (9 of 9) pass.
+  18,758 flops and the floorplan, scan, spare and SLVT check (9 of 9) pass.
 * Hand-off views, built by make for both revisions and read back by a small
   top level in OpenROAD and OpenSTA (`make views-check`, `make b1-views`),
   pass on run 17 (runs/route-17.rst; runs/views-readback.rst for what the
@@ -235,7 +239,7 @@ since), to GDS with the routed-database ECO and the prewire, then
 | insertion delay | at most 350 ps | clk_core 285.3 / 234.9 / 210.9 ps at ss / tt / ff (extracted; tree stage 321.3 at ss) |
 | skew | at most 80 ps | clk_core 67.8 / 58.8 / 55.9 ps; clk_fabric 7.6 / 7.0 / 7.0 ps (tree stage 64.7 at ss, aim 55) |
 | scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
-| project checks | pass | floorplan 10 of 10 (outline and macro count included), four-state, clock check, scan shift |
+| project checks | pass | floorplan 10 of 10 (outline and macro count included), clock check, scan shift |
 | function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
 | static IR drop | at most 3% per rail | VDD 3.14% (miss, pending), VSS passes |
 | sign-off | SIGNOFF PASS | no verdict yet: by 03:12, 25 checks passed and ir failed on VDD; by 03:06, 24 checks passed (slack 42 of 42, corners, electrical, clocks, sdc, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, goals and record had not reported (runs/l8-1.rst, Sign-off) |
@@ -313,7 +317,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: the model's self-test, the accept flag proof (`tests/formal/run.sh`), `signoff run --only lock,design,bench,coverage,mutants`, the derivative's lock, design and bench, the flows of both configurations through global placement side by side, `signoff run --early` on each placed database, and each floorplan and scan check |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages into `build/lopperblade/`; `eco` plans slew and hold edits from extracted timing, draws the grid again, and routes only the changed nets; `final` first draws the spare stubs (`flow/stub_flow.sh prewire`) |
 | `make signoff` | every stage to GDS, then three branches side by side: the base's `signoff run`; the project's clock, scan, four-state and floorplan checks with the base's views and their read-back; and B1 (the spare-cell edit on the base's final database, its `signoff run`, four-state check, XOR through M1 against the base, and its views with their read-back); fails if any branch failed (`SIGNOFF_JOBS` checks at a time in each `signoff run`) |
-| `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks |
+| `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks, the last two on the final netlist |
+| `make four-state-rtl` | the four-state harness on the RTL, a quick check before layout |
 | `make views` | the hand-off views: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode written resolved |
 | `make views-check` | reads the views back as a top level would (tests/top/) |
 | `make b1-function b1-synth b1-layout b1-xor b1-views` | the B1 stepping: patched copy, bench, synthesis, spare-cell edit, XOR through M1, and B1's views with their read-back (eco/b1.mk) |
