@@ -63,11 +63,24 @@ module result_fifo #(
 
   // WRITE SIDE
   pointer_t release_gray_core;
+  pointer_t write_pointer_step;
   pointer_t write_pointer_next;
   logic     write_taken;
 
   assign write_taken        = write_valid & ~core_reset;
-  assign write_pointer_next = core_clear ? '0 : write_pointer + pointer_t'(write_taken);
+  assign write_pointer_step = write_pointer + pointer_t'(write_taken);
+
+  // The write pointer has no reset, so its clear is a module of its own and
+  // synthesis keeps it as the last gate before the flops. Merged into the
+  // adder, it left the pointer unknown in the four-state netlist check,
+  // although every start value clears in silicon.
+  pointer_clear #(
+    .WIDTH (POINTER_BITS)
+  ) u_write_clear (
+    .clear   (core_clear),
+    .step    (write_pointer_step),
+    .pointer (write_pointer_next)
+  );
 
   always_ff @(posedge clk_core) begin
     write_pointer <= write_pointer_next;
@@ -148,5 +161,18 @@ module result_fifo #(
       release_gray    <= to_gray(release_pointer + 1'b1);
     end
   end
+
+endmodule
+
+// Pointer clear gate kept apart from the pointer logic in synthesis.
+module pointer_clear #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clear,
+  input  logic [WIDTH-1:0] step,
+  output logic [WIDTH-1:0] pointer
+);
+
+  assign pointer = clear ? '0 : step;
 
 endmodule

@@ -32,10 +32,13 @@ stamps), so the figures of run 16's records stand for run 17.
 * The project's clock, scan shift and floorplan checks and both revisions'
   views with their read-back pass.
 * The four-state reset check simulates each revision's final netlist and has
-  not been run on run 17's or run L8-1's. On the base's synthesized netlist
-  it fails: `res_valid` and `res_last` turn unknown three fabric cycles after
-  the reset, because the result FIFO's write pointer (bits 2 to 0) is
-  cleared through a multiplexer without a reset and stays unknown in gates.
+  not been run on run 17's or run L8-1's. Their RTL clears the result FIFO's
+  write pointer through a multiplexer that synthesis merges into the pointer
+  adder. Bits 2 to 0 of the pointer then stay unknown in gates, and the
+  base's synthesized netlist of that RTL fails the check (`res_valid` and
+  `res_last` unknown three fabric cycles after the reset). The clear is now a
+  module of its own and stays the last gate before the flops, and the base's
+  synthesized netlist of the current RTL passes the check.
 
 The eight-channel derivative `lopperblade-l8` is in its first full pass,
 run L8-1 (runs/l8-1.rst, from the checkout at commits 71cd4ae to the head;
