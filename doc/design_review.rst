@@ -314,6 +314,73 @@ that covers it (runs/README.rst lists the runs).
      - ``signoff validate`` of the derivative's limits and configuration
        (runs/l8-1.rst); the derivative's goals item in its sign-off run.
 
+Findings at the ports
+---------------------
+
+P1 to P4 were found by driving the released base, B1 and the derivative at
+their ports after layout. Two of them lose data. P5 was found when the
+four-state reset check was moved to the final netlist. R is the cycle in
+which the resampler samples ``accept_request`` (R + 26 from the frame's
+decision point, specification, Frame timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A ``STOP`` or a ``RUN_FRAMES`` write that ends the run in R + 26 still
+       lets the frame be accepted in R + 27. The readout starts before the
+       frame's first accumulator write and reads lag 1 without it, the header
+       counts the frame, and the ``STOP`` is taken rather than refused.
+     - serious
+     - The request the resampler samples is gated in the same cycle by
+       ``stop_request`` and ``run_accepted`` < ``RUN_FRAMES``. A ``STOP`` in
+       the cycle of the acceptance that fills the run is refused, and the
+       readout waits out the acceptance cycle.
+     - ``run_decision`` (after ``readout``): three commands at 15 offsets
+       around the decision, every observer in one order.
+   * - P2
+     - A fabric reset while a readout's last words wait in the result FIFO
+       or the output stage is not counted as a cut, so the loss is not
+       reported.
+     - serious
+     - The sequencer holds the readout's tail until the release pointer
+       shows its last word sent. A cut of the tail counts its words and has
+       no clear pass.
+     - ``reset_tail`` (after ``reset_sweep``): 0 to 64 words left, exact
+       counts.
+   * - P3
+     - A status formed in the cycle in which a fabric reset cuts a readout
+       shows it ended and not lost.
+     - minor
+     - The loss outputs of ``status_counters`` include a cut from the cycle
+       after the readout flag falls.
+     - ``reset_status`` (after ``reset_sweep``): a ``STATUS`` in each of 33
+       core cycles around the cut.
+   * - P4
+     - A core reset drops the reference words waiting in the queue and the
+       word completed in the cycle before ``rst_core_n`` falls, so the slot
+       holds a mix of old and new words.
+     - serious
+     - The reference queue has no reset and drains into the macro during
+       and after the reset.
+     - ``ref_reset`` (after ``reset_core``): resets at 11 offsets behind a
+       read window, and 5 around a one-word ``REF``.
+   * - P5
+     - The result FIFO's write pointer is cleared through a multiplexer that
+       synthesis merges into the pointer adder. In gates its low bits stay
+       unknown after reset in a four-state simulation, so ``res_valid`` is
+       unknown, although every start value clears in silicon.
+     - minor
+     - The clear is a module of its own, which synthesis keeps as the last
+       gate before the flops.
+     - ``make four-state`` on the final netlist.
+
 Each serious finding's run is to be shown failing once with the fix taken out
 of a copy of the design. The change made to the copy and the runs that failed
 were as follows:
@@ -419,3 +486,15 @@ estimates only, since no routed database exists yet:
   (tests/flow/test_clock_tree_check.sh). With the gates left out it still
   reads 105.0 ps at ss on run 5, so the finding's fix is in place but the
   target is not met.
+
+P1 to P4 were shown failing on the RTL of release 1.0 (commit 6a852d3's
+``rtl/``) with the current testbench, ``signoff run --only bench``: the
+runs ``readout +then=run_decision`` (``STOP`` 226 cycles after the last input
+word, status shows 0 accepted frames, the header counts 1), ``reset_core
++then=ref_reset`` (reset 94 cycles after the last input word, drift report
+``00f100ff`` against ``fcf100ff`` as loaded) and both ``reset_sweep`` runs
+(3 words left, ``readout_lost`` 0 and 0 words lost) fail; ``+test=reset_status``
+alone fails there too (status after 113 words shows ``readout_busy`` 0 with no
+loss). All pass on the current RTL. P5's check fails on the base's
+synthesized netlist of that RTL (``res_valid`` and ``res_last`` unknown at
+26.6 ns) and passes on the current one.
