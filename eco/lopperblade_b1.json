@@ -81,12 +81,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=readout",
+      "+test=readout +then=run_decision",
       "+test=refswap",
       "+test=backpressure +seed=1 +slow_fabric_ns=32",
       "+test=malformed",
       "+test=limits",
-      "+test=reset_core",
+      "+test=reset_core +then=ref_reset",
       "+test=reset_fabric",
       "+test=reset_sweep",
       "+test=reset_sweep +fabric_ns=1.9",

@@ -91,7 +91,6 @@ module lopperblade_tb;
   string test_name = plusarg_string("test", "workload");
   string cases_dir = plusarg_string("cases", "tests/cases");
   string source_name = plusarg_string("source", "readout");
-  string then_name = plusarg_string("then", "");
   int seed = plusarg_int("seed", 1);
   int limit_us = plusarg_int("limit_us", 400);
 
@@ -1802,6 +1801,8 @@ module lopperblade_tb;
   endtask
 
   // MAIN
+  string then_name = plusarg_string("then", "");
+
   initial begin
     ready_state = 32'(seed) * 32'h9e3779b9;
     point_state = 32'(seed) * 32'h85ebca6b + 32'd1;
