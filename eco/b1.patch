@@ -1,7 +1,7 @@
 diff -ruN a/model/lopperblade_model.py b/model/lopperblade_model.py
 --- a/model/lopperblade_model.py
 +++ b/model/lopperblade_model.py
-@@ -854,7 +854,7 @@
+@@ -856,7 +856,7 @@
          counters = self.counters
          words = [
              (TYPE_STATUS << 60) | (int(self.state == "run") << 59)
@@ -10,7 +10,7 @@ diff -ruN a/model/lopperblade_model.py b/model/lopperblade_model.py
              | (int(self.readout_lost) << 56) | (counters["refused"] << 48)
              | (counters["truncated"] << 32) | counters["received"],
              (counters["dropped"] << 48) | (counters["malformed"] << 32)
-@@ -892,7 +892,7 @@
+@@ -894,7 +894,7 @@
          packet = self.current
          position = packet.sent
          last = position == len(packet.words) - 1
@@ -19,7 +19,7 @@ diff -ruN a/model/lopperblade_model.py b/model/lopperblade_model.py
                            "cycle": self.cycle, "packet": packet, "position": position})
          packet.sent += 1
          if last:
-@@ -900,6 +900,17 @@
+@@ -902,6 +902,17 @@
              if packet.readout:
                  self.state = "idle"
  
@@ -37,7 +37,7 @@ diff -ruN a/model/lopperblade_model.py b/model/lopperblade_model.py
      def fabric_edges(self):
          while self.fabric_time < self.cycle + 1:
              if self.fabric_time >= self.fabric_reset_until and self.fifo:
-@@ -946,7 +957,7 @@
+@@ -948,7 +959,7 @@
          for packet in packets:
              start = packet.sent if packet is self.current else 0
              for position in range(start, len(packet.words)):
@@ -101,7 +101,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      return [(round(generator.uniform(-limit, limit) * 16) / 16, round(generator.uniform(-limit, limit) * 16) / 16)
              for _ in range(count)]
  
-@@ -373,6 +400,58 @@
+@@ -380,6 +407,58 @@
  CORE_RELEASE_CYCLES = 4
  
  
@@ -160,7 +160,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  def case_reset_core():
      case = Case("reset_core", "a core reset during a readout with a frame and a packet open, then a fresh block")
      scene = Scene(18)
-@@ -428,10 +507,12 @@
+@@ -435,10 +514,12 @@
      return case
  
  
@@ -177,7 +177,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  # ROBUSTNESS
-@@ -547,7 +628,8 @@
+@@ -554,7 +635,8 @@
              mask.write(f"{(1 << 64) | word_mask:017x}\n")
      with open(folder / "README", "w") as readme:
          revision = " Expected words of the B1 stepping." if stepping == "b1" else ""
@@ -187,7 +187,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def main():
-@@ -559,14 +641,11 @@
+@@ -566,14 +648,11 @@
      arguments = parser.parse_args()
  
      failed = False
@@ -216,7 +216,7 @@ diff -ruN a/rtl/packet_former.sv b/rtl/packet_former.sv
    input  logic        first_write,
    input  logic        report_enable,
    input  logic        accept_frame,
-@@ -183,9 +184,19 @@
+@@ -186,9 +187,19 @@
                       {{2{latched_lag_y[5]}}, latched_lag_y}, {{2{latched_lag_x[5]}}, latched_lag_x}};
    end
  
@@ -238,7 +238,7 @@ diff -ruN a/rtl/packet_former.sv b/rtl/packet_former.sv
    always_ff @(posedge clk) begin
      if (rst | fifo_reset) begin
        status_select        <= 1'b0;
-@@ -203,9 +214,13 @@
+@@ -206,9 +217,13 @@
    end
  
    // STATUS WORDS
@@ -256,7 +256,7 @@ diff -ruN a/rtl/packet_former.sv b/rtl/packet_former.sv
 diff -ruN a/rtl/packet_unit.sv b/rtl/packet_unit.sv
 --- a/rtl/packet_unit.sv
 +++ b/rtl/packet_unit.sv
-@@ -268,6 +268,7 @@
+@@ -272,6 +272,7 @@
      .read_value         (read_value),
      .read_refused       (read_refused),
      .frame_done         (frame_done),
@@ -316,9 +316,9 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
 -  string cases_dir = plusarg_string("cases", "tests/cases");
 +  string cases_dir = plusarg_string("cases", "tests/cases_b1");
    string source_name = plusarg_string("source", "readout");
+   string then_name = plusarg_string("then", "");
    int seed = plusarg_int("seed", 1);
-   int limit_us = plusarg_int("limit_us", 400);
-@@ -185,6 +186,7 @@
+@@ -186,6 +187,7 @@
    int readout_channels = 0;
  
    int reports = 0;
@@ -326,7 +326,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
    int worst_latency = -1;
    int first_latency = -1;
    int last_readout_accepted = -1;
-@@ -384,6 +386,7 @@
+@@ -385,6 +387,7 @@
      product_shift = PRODUCT_SHIFT_RESET;
      status_lost = 1'b0;
      status_words_lost = 0;
@@ -334,7 +334,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
    endtask
  
    task automatic fabric_reset_begin();
-@@ -481,7 +484,7 @@
+@@ -482,7 +485,7 @@
          end
          TYPE_STATUS: begin
            packet_length = 3;
@@ -343,7 +343,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
          end
          TYPE_REPORT: begin
            packet_length = 1;
-@@ -549,6 +552,12 @@
+@@ -550,6 +553,12 @@
        fail({where, ": drift report peak lag outside -32 to 31"});
      if (latency > LATENCY_LIMIT) fail($sformatf("%s: latency %0d above %0d", where, latency, LATENCY_LIMIT));
  

@@ -742,6 +742,8 @@ class Block:
     def write_register(self, address, value):
         if address == REGISTER_RUN_FRAMES:
             self.registers[address] = limit_run_frames(value)
+            if self.state == "run" and self.counters["run_accepted"] >= self.registers[address]:
+                self.end_run()
         elif address == REGISTER_REF_SLOT:
             self.registers[address] = value & 1
         elif address == REGISTER_PRODUCT_SHIFT:

@@ -116,6 +116,38 @@ def test_register_reply_and_limits():
     assert words == [model.reply_word(1, 16384), model.reply_word(0, 0x4C580108)], [hex(word) for word in words]
 
 
+def lowered_run_frames_case(run_frames):
+    generator = numpy.random.default_rng(16)
+    frames = [generator.integers(0, 256, (model.WIDTH, model.WIDTH)) for _ in range(2)]
+    reference = model.reference_from_frame(frames[0], 16)
+    words = []
+    for slot in (0, 1):
+        for packet in model.reference_packets(64 * slot, model.reference_words(reference)):
+            words += packet
+    words += model.write_packet(model.REGISTER_RUN_FRAMES, 5) + model.command_packet(model.OPCODE_START)
+    lines = [("word", word) for word in words] + [("idle", 100)]
+    for frame in frames:
+        lines += [("word", word) for word in model.frame_words(frame)]
+    lines += [("idle", 1000)] + [("word", word) for word in model.write_packet(model.REGISTER_RUN_FRAMES, run_frames)]
+    lines += [("idle", 3000)] + [("word", word) for word in model.command_packet(model.OPCODE_STATUS)]
+    lines += [("end",)]
+    result = model.run_case(lines, 6)
+    assert not result.problems, result.problems
+    headers = [readout["packet"].words[0] for readout in result.block.readouts]
+    status = [entry["word"] for entry in result.block.delivered if entry["packet"].kind == "status"]
+    return headers, status
+
+
+def test_lowered_run_frames_ends_run():
+    for run_frames in (2, 1, 0):
+        headers, status = lowered_run_frames_case(run_frames)
+        assert len(headers) == 1 and headers[0] & 0xFFFF == 2, (run_frames, [hex(word) for word in headers])
+        assert (status[0] >> 59) & 1 == 0, (run_frames, hex(status[0]))
+        assert status[2] & 0xFFFF == 1 and (status[2] >> 16) & 0xFFFF == 2, (run_frames, hex(status[2]))
+    headers, status = lowered_run_frames_case(3)
+    assert not headers and (status[0] >> 59) & 1 == 1, [hex(word) for word in headers + status]
+
+
 def test_readout_by_channel_count():
     lags = [1, 2, 3, 4, 6, 8, 10, 12]
     for channels, identity in ((6, 0x4C580106), (7, 0x4C580107), (8, 0x4C580108)):
