@@ -316,9 +316,9 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
 -  string cases_dir = plusarg_string("cases", "tests/cases");
 +  string cases_dir = plusarg_string("cases", "tests/cases_b1");
    string source_name = plusarg_string("source", "readout");
-   string then_name = plusarg_string("then", "");
    int seed = plusarg_int("seed", 1);
-@@ -186,6 +187,7 @@
+   int limit_us = plusarg_int("limit_us", 400);
+@@ -185,6 +186,7 @@
    int readout_channels = 0;
  
    int reports = 0;
@@ -326,7 +326,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
    int worst_latency = -1;
    int first_latency = -1;
    int last_readout_accepted = -1;
-@@ -385,6 +387,7 @@
+@@ -384,6 +386,7 @@
      product_shift = PRODUCT_SHIFT_RESET;
      status_lost = 1'b0;
      status_words_lost = 0;
@@ -334,7 +334,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
    endtask
  
    task automatic fabric_reset_begin();
-@@ -482,7 +485,7 @@
+@@ -481,7 +484,7 @@
          end
          TYPE_STATUS: begin
            packet_length = 3;
@@ -343,7 +343,7 @@ diff -ruN a/tb/lopperblade_tb.sv b/tb/lopperblade_tb.sv
          end
          TYPE_REPORT: begin
            packet_length = 1;
-@@ -550,6 +553,12 @@
+@@ -549,6 +552,12 @@
        fail({where, ": drift report peak lag outside -32 to 31"});
      if (latency > LATENCY_LIMIT) fail($sformatf("%s: latency %0d above %0d", where, latency, LATENCY_LIMIT));
  
