@@ -219,3 +219,22 @@ Not shown
   ``fifo_word`` in every cycle, and the proof says nothing about that case.
 * The sign-off mutant check was not rerun, and its draw and the RTL were not
   changed.
+
+The same mutant at the current RTL
+----------------------------------
+
+With the readout tail and the loss fixes of findings P2 and P3 (design
+review, Findings at the ports), the line moved to 292, and the sign-off draw
+now gives the same change as survivor 104 of the control draw (``signoff run
+--only coverage,mutants``: 30 of 30 caught, 1 of them equivalent, and 19 of
+20 in the control draw)::
+
+    note: survivor 104 (control): rtl/readout_sequencer.sv:292: '~cut' stuck at 1 in 'return_end & ~cut', in the logic of u_packet.u_readout.count_due
+
+The script's variants now name the current lines (``104``, ``count_select``
+and ``read_go``). On the current RTL, at ``LAG_CHANNELS`` 6::
+
+    PASS mutant proof: variant 104 gives the same packet_unit outputs as the RTL, 167 of 172 registers equal, LAG_CHANNELS 6, yices, induction depth 3 (232.9 s)
+    FAIL mutant proof: variant read_go: FAIL, outputs differ: ro_valid, sby exit 2, see .../build/mutant_proof/read_go/proof (50.2 s)
+
+The proof at eight channels was not run again on the current RTL.

@@ -20,9 +20,9 @@ LATENCY_OFFSET = 2
 
 # file, line, text on that line, replacement
 VARIANTS = {
-    "102": ("readout_sequencer.sv", 266, "return_end & ~cut;", "return_end;"),
-    "count_select": ("readout_sequencer.sv", 265, "(count_due & ~cut);", "count_due;"),
-    "read_go": ("readout_sequencer.sv", 107, "& ~fifo_reset & phase", "& phase"),
+    "104": ("readout_sequencer.sv", 292, "return_end & ~cut;", "return_end;"),
+    "count_select": ("readout_sequencer.sv", 291, "(count_due & ~cut);", "count_due;"),
+    "read_go": ("readout_sequencer.sv", 116, "& ~fifo_reset & phase", "& phase"),
 }
 
 # Registers that a change may set apart. Each has its own assertion in the
@@ -140,7 +140,7 @@ def write_miter(path, modules):
 
 def main():
     parser = argparse.ArgumentParser(description="Equivalence proof of a readout_sequencer mutant in packet_unit.")
-    parser.add_argument("--variant", choices=sorted(VARIANTS), default="102")
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="104")
     parser.add_argument("--build", default=os.path.join(ROOT, "build/mutant_proof"))
     parser.add_argument("--depth", type=int, default=3, help="induction depth in solver steps")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for the solver run")
