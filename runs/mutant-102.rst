@@ -237,4 +237,6 @@ and ``read_go``). On the current RTL, at ``LAG_CHANNELS`` 6::
     PASS mutant proof: variant 104 gives the same packet_unit outputs as the RTL, 167 of 172 registers equal, LAG_CHANNELS 6, yices, induction depth 3 (232.9 s)
     FAIL mutant proof: variant read_go: FAIL, outputs differ: ro_valid, sby exit 2, see .../build/mutant_proof/read_go/proof (50.2 s)
 
-The proof at eight channels was not run again on the current RTL.
+At eight channels (``--lag-channels 8``) on the current RTL::
+
+    PASS mutant proof: variant 104 gives the same packet_unit outputs as the RTL, 167 of 172 registers equal, LAG_CHANNELS 8, yices, induction depth 3 (206.0 s)
