@@ -54,6 +54,10 @@ export TMPDIR := /tmp
 # buffers of flow/clock_trunk.tcl (runs/clock-tree-trials.rst, trial T3); stock keeps the
 # builder's tree of runs 4 to 9. Each macro clock pin leads the mean register arrival by
 # MACRO_CLOCK_LEAD ps, and hold is repaired to HOLD_MARGIN over the SDC's uncertainty.
+# The frozen outline's row count (707 rows, die 59,963 um2); empty sizes the core from the
+# netlist, as doc/physical.rst derives it.
+export FLOORPLAN_ROWS ?= 707
+
 export CLOCK_TREE ?= trunk
 export MACRO_CLOCK_LEAD ?= 20
 # Clock gate copies of at most this many registers each before the tree; 0 keeps the gates
@@ -116,7 +120,7 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth.sha256
 FLOORPLAN_HOOKS := $(wildcard flow/scan_swap.tcl)
 
 $(STAMPS)/floorplan.sha256: $(RESULTS)/1_synth.v FORCE
-	$(call stamp,$< flow/platform.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl $(FLOORPLAN_HOOKS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	$(call stamp,$< flow/platform.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl $(FLOORPLAN_HOOKS),$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FLOORPLAN_ROWS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call OPENROAD_SCRIPT,floorplan)

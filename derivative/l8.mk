@@ -19,10 +19,13 @@ L8_CONFIG := signoff/lopperblade_l8.toml
 # the base's do, and must be given the same THREADS throughout (8 in run L8-1).
 L8_ROUTE_THREADS := 8
 
+# The outline derived in doc/physical.rst (754 rows, die 330.048 x 206.280 um).
+L8_ROWS := 754
+
 L8_VARS := RESULTS_NAME=lopperblade_l8 DESIGN_JSON=derivative/lopperblade_l8.json LAG_CHANNELS=8 MACRO_COUNT=14 \
   ROUTE_THREADS=$(L8_ROUTE_THREADS) SOURCE_STAMP=$(L8_STAMP) SIGNOFF_CONFIG=$(L8_CONFIG) \
   SOURCES_FILE=signoff/lopperblade_l8.sources.toml B1_BUILD=$(BUILD)/l8_b1 B1_ORIGIN=$(L8_SOURCE) \
-  B1_ORIGIN_STAMP=$(L8_STAMP)
+  B1_ORIGIN_STAMP=$(L8_STAMP) FLOORPLAN_ROWS=$(L8_ROWS)
 L8_MAKE := $(MAKE) --no-print-directory $(L8_VARS)
 
 .PHONY: l8-source l8-cases l8-function l8-signoff l8-ci

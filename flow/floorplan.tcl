@@ -31,11 +31,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 
 # A core of n rows and 8n sites is exactly 1.6:1, since a site is a fifth of a row. The
-# row count is rounded down, so the die stays within its frozen outline when the netlist
-# grows by less than a row (run 15 rounded up to 708 rows and a die of 60,131 um2).
+# row count is rounded down (run 15 rounded up to 708 rows and a die of 60,131 um2). A frozen
+# outline gives its row count in FLOORPLAN_ROWS, and the sizing above is then only reported.
 set row_height 0.270
 set site_width 0.054
-set rows [expr {int(floor(sqrt($core_area / $aspect) / $row_height))}]
+set sized_rows [expr {int(floor(sqrt($core_area / $aspect) / $row_height))}]
+set rows $sized_rows
+if {[info exists ::env(FLOORPLAN_ROWS)] && $::env(FLOORPLAN_ROWS) ne ""} {
+  set rows $::env(FLOORPLAN_ROWS)
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {8 * $rows * $site_width}]
 
@@ -53,6 +57,7 @@ set report [open $::env(REPORTS)/floorplan_outline.txt w]
 puts $report [format "cell area           %10.1f um2" $cell_area]
 puts $report [format "cell area grown     %10.1f um2 (x %.2f)" [expr {$cell_area * $cell_growth}] $cell_growth]
 puts $report [format "macro area          %10.1f um2" $macro_area]
+puts $report [format "rows sized          %10d" $sized_rows]
 puts $report [format "core                %10.3f x %.3f um (%d rows)" $core_width $core_height $rows]
 puts $report [format "die                 %10.3f x %.3f um" $die_width $die_height]
 puts $report [format "utilization         %10.1f %% with grown cells" [expr {100 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
