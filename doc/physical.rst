@@ -106,6 +106,14 @@ Run 8 (commit 1fc561a) measured these figures.
    * - utilization, final
      - 54.0% with macros
 
+The outline was frozen with the RTL at these 707 rows, and make passes the
+row count to the floorplan script (``FLOORPLAN_ROWS``), which then only
+reports the size its rule would give. The fixes of findings P1 to P5 (design
+review, Findings at the ports) add 2.4% of cell area: 14,041.8 um2 at
+synthesis (101,687 cells) in run 18, which the rule would size to 712 rows and
+a 60,803 um2 die, over the 60,000 um2 goal. In the frozen outline these
+cells, grown by 1.20, fill 54.8% of the core.
+
 The die stands at 1.600:1. The macro row holds the eight 84 um macros of
 fakeram_256x128 and the binned macro, 167 um of macro width, and leaves
 the pin channels between the facing pairs well over 13 um wide.
@@ -802,6 +810,11 @@ scripts as in run 17).
    * - utilization with grown cells
      - 54.1%
      - 54.1%
+
+The derivative's outline is held at these 754 rows too (``L8_ROWS`` in
+derivative/l8.mk). With the fixes of P1 to P5 its netlist has 15,376.0 um2 of
+cells at synthesis, which the rule would size to 759 rows. In the 754-row
+outline the grown cells fill 54.8% of the core (run L8-2, runs/l8-2.rst).
 
 The derivative's die is 13.5% larger than the base's. scripts/check_floorplan.py
 holds the derivative's placed and final databases to this outline (``--die
