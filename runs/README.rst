@@ -258,6 +258,16 @@ where a global route finished, else the placer's routability estimate.
      - see record
      - 17,995.7 grown estimate; 35,543 with the macros at global route
      - l8-1.rst
+   * - run L8-2
+     - ebe9899
+     - the derivative with the fixes of P1 to P5 to global route, outline held at 754 rows
+     - +0.4 at global route
+     - 0
+     - +9.6 at global route (ff)
+     - 0
+     - not run
+     - 15,376.0 at synthesis; 35,933 with the macros at global route
+     - l8-2.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf
