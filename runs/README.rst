@@ -238,6 +238,16 @@ where a global route finished, else the placer's routability estimate.
      - router: 0 in both; deck: 0 beyond stock classes in both; IR 2.23% / 2.28%
      - 31,087 with the macros
      - route-17.rst
+   * - run 18
+     - ebe9899 (synthesis kept from 9a77877, same RTL)
+     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows; in detailed route when recorded
+     - +0.9 at global route
+     - 0
+     - +10.0 at global route (ff)
+     - 0
+     - in progress
+     - 14,041.8 at synthesis; 31,564 with the macros at global route
+     - route-18.rst
    * - function L8
      - 164464b
      - the eight-channel derivative's lock, design, bench, coverage and mutants (make l8-function)

@@ -1,0 +1,77 @@
+Run 18: the base and B1 with the port fixes
+===========================================
+
+Run 18 is the first layout of the RTL with the fixes of findings P1 to P5
+(design review, Findings at the ports). The base and B1 were built and
+signed off by one ``make signoff THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_ARGS="--release --record"`` in a fresh clone.
+
+How it ran
+----------
+
+A first invocation in the clone, at commit 9a77877 with an empty ``build/``
+(a link to a cache folder), started at 17:21 (UTC, 28 December) and was
+stopped in detailed route at 18:30: the floorplan script had sized the core
+of the grown netlist to 712 rows and a die of 311.904 x 194.940 um
+(60,803 um2), over the outline goal of 60,000 um2::
+
+    cell area              14041.8 um2
+    core                   307.584 x 192.240 um (712 rows)
+    die                    311.904 x 194.940 um
+
+Commit ebe9899 holds the outline at its frozen 707 rows (``FLOORPLAN_ROWS``).
+The clone was moved to it with ``git pull`` and make started again at 18:32
+in the same build folder. Synthesis was kept from the first invocation (its
+stamp, over the same RTL and scripts, was unchanged); every later stage ran
+again. Before the second invocation the clone had also taken commits that
+change the testbench's plusarg declarations, B1's patch and design file, the
+model and documents (2d1916c to c05e980), none of them an input of a base
+stage. The sign-off therefore read the testbench, B1 patch and cases of
+ebe9899. Beside the run: run L8-2 to global route (18:32 to 19:40) and
+``make ci`` on another clone (18:33 to 19:05), nothing during detailed route.
+
+Outline and placement
+---------------------
+
+::
+
+    cell area              14041.8 um2
+    rows sized                 712
+    core                   305.424 x 190.890 um (707 rows)
+    die                    309.744 x 193.590 um
+    utilization               54.8 % with grown cells
+
+.. list-table:: run 18 against run 17, ss
+   :header-rows: 1
+
+   * - stage
+     - run 17
+     - run 18
+   * - cells in the synthesis log (macros included)
+     - 98,667 (sign-off figure)
+     - 101,687
+   * - placement, setup WNS (ideal clocks)
+     - see runs/route-16.rst
+     - 0 (worst +9.9 ps, ``u_packet.u_fifo.level[2]`` to ``u_packet.u_readout.words_behind[5]``)
+   * - clock tree, setup slack clk_core; hold cells
+     - 1,925 hold cells
+     - +4.1 ps; 1,739 hold cells
+   * - global route, setup slack clk_core; hold cells; overflow
+     - 246 hold cells; 0
+     - +0.9 ps (a transform multiplier stage); 106 hold cells; 0
+   * - global route, hold clk_core at ss, tt, ff
+     -
+     - +26.1, +16.5, +10.0 ps
+
+The new readout-tail logic of P2 is the worst path at placement, about 25
+logic levels from the FIFO level through the tail's word count. After the
+tree and repair the worst path is again a transform multiplier stage, as in
+run 17.
+
+Detailed route
+--------------
+
+Detailed route started at 19:40 with 8 threads and nothing else running. Its
+first iteration ended with 27,346 violations (run 17: 15,210) after about an
+hour, with 38 to 39 GB of memory in use on the machine. The record continues
+as the run reports.

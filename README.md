@@ -14,44 +14,33 @@ with the 14 macros of the requirements (below).
 
 ## Status
 
-Run 17 is the latest build (runs/route-17.rst): one `make signoff THREADS=8
-SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release` on a clean clone of commit 0f550a3
-with an empty `build/`, one invocation from synthesis to both revisions'
-sign-off, with the release bars applied in make's sign-off. Every database
-of both revisions equals run 16's byte for byte (the GDS up to its time
-stamps), so the figures of run 16's records stand for run 17.
+Run 18 (runs/route-18.rst) is the first layout of the RTL with the fixes of
+findings P1 to P5 (doc/design_review.rst, Findings at the ports): a command
+that ends a run in the cycle of a frame's decision (P1), a fabric reset while
+a readout's last words wait at the port (P2), a status formed as a readout is
+cut (P3), reference words at a core reset (P4) and the result FIFO's pointer
+clear in gates (P5). It is one `make signoff THREADS=8 SIGNOFF_JOBS=5
+SIGNOFF_ARGS="--release --record"` for the base and B1 in a clone of commit
+ebe9899, with the outline frozen at 707 rows.
 
-* Base: **SIGNOFF PASS** with the release bars, 29 checks passed (lock and
-  record included), 5 not applicable. Setup +30.3 ps (ss), hold +4.6 ps
-  (ff), IR 2.23% and 2.28%, die 59,963 um2 within the frozen 60,000, DRC,
-  LVS and routing pass.
-* B1: **SIGNOFF PASS** with the release bars, 30 checks passed, 4 not
-  applicable. Every [frozen] item passes with 0 changes, layer/M1 included;
-  0 cells added, removed, moved or resized; 0 V1 places added or dropped;
-  XOR through M1 clean.
-* The project's clock, scan shift and floorplan checks and both revisions'
-  views with their read-back pass.
-* The four-state reset check simulates each revision's final netlist and has
-  not been run on run 17's or run L8-1's. Their RTL clears the result FIFO's
-  write pointer through a multiplexer that synthesis merges into the pointer
-  adder. Bits 2 to 0 of the pointer then stay unknown in gates, and the
-  base's synthesized netlist of that RTL fails the check (`res_valid` and
-  `res_last` unknown three fabric cycles after the reset). The clear is now a
-  module of its own and stays the last gate before the flops, and the base's
-  synthesized netlist of the current RTL passes the check.
+When this was written, run 18 was in detailed route (from 19:40), after
+global route with 0 overflow, setup +0.9 ps at ss and hold +10.0 ps at ff.
+Its ECO, final databases, B1 edit and sign-off had not run, so neither the
+base nor B1 has a sign-off verdict on the current RTL, and nothing is
+released. runs/route-18.rst records the run as far as it has gone.
 
-The eight-channel derivative `lopperblade-l8` is in its first full pass,
-run L8-1 (runs/l8-1.rst, from the checkout at commits 71cd4ae to the head;
-section Eight-channel derivative below).
+Release 1.0 (commit 0f550a3, run 17) no longer stands. Its RTL has the faults
+P1 to P4, two of which lose data, and the four-state check was never run on
+its netlists. Its databases and views are not to be used.
 
-## Release 1.0
+The eight-channel derivative `lopperblade-l8` carries the same fixes and has
+been taken to global route on them (run L8-2, runs/l8-2.rst); section
+Eight-channel derivative below.
 
-Release 1.0 is the design and flow of commit 0f550a3 as built in run 17:
-the base revision `lopperblade` and the metal-only stepping B1
-(`lopperblade-b1`), each **SIGNOFF PASS** with the release bars. Its
-databases equal those of run 16 (commit 5c265e1), on which the release was
-first declared. Commits after 0f550a3 change documents, records and the
-IR trace scripts (scripts/pg_network.tcl, scripts/ir_trace.py), not the flow. Release notes:
+## Release notes
+
+The base `lopperblade` and the metal-only stepping B1 (`lopperblade-b1`) as
+built in run 18:
 
 * Function: the drift-compensated speckle correlator of doc/specification.rst
   at six lag channels (12 SRAM macros), 1.024 GHz core and 800 MHz fabric
@@ -59,7 +48,7 @@ IR trace scripts (scripts/pg_network.tcl, scripts/ir_trace.py), not the flow. Re
 * B1 adds the two changes of the specification's metal-only respin (a frame
   whose integer shift reaches 4 in magnitude on either axis is neither
   accumulated nor counted; a sticky status flag, read in the status packet
-  and cleared by reset) with 20 spare cells rewired on M2 and above: the
+  and cleared by reset) by rewiring spare cells on M2 and above: the
   placement, the layers through M1 and the V1 places equal the base's
   (eco/b1.patch, flow/eco_b1.tcl, doc/b1.rst).
 * Hand-off views for both revisions from `make views` and `make b1-views`:
@@ -68,31 +57,20 @@ IR trace scripts (scripts/pg_network.tcl, scripts/ir_trace.py), not the flow. Re
   doc/integration.rst gives what chip integration needs: port budgets, the
   clock insertion the spine must match, resets, scan, the power feed and the
   IR share, and what was not checked.
-* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (the
-  latter marks the 20 spares B1 uses).
+* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv.
 * Known limits: the macros have typical-only timing views, so figures on
   their paths are estimates; the kit has no LVS device deck and no antenna
-  rules; the DRC deck ran on 124 of the die's 620 windows; the Liberty
-  models carry no derates. The open items below stay open in this release.
-* Release runs: make's sign-off in run 17 ran `signoff run --release` on
-  each revision: base 29 passed, B1 30 passed, lock and record included
-  (record against runs/signoff.csv, whose three constraint figures were
-  recorded again from run 16's build after commit b06da04).
+  rules; the DRC deck runs on a sample of the die's windows; the Liberty
+  models carry no derates. The open items below stay open.
 
-The release is rebuilt and signed off from the head, not from 0f550a3: the
-lock now holds the derivative's limits too, so a checkout of 0f550a3 fails
-the lock item. Every base and B1 stage at the head reads the same inputs as
-in run 17: tests/flow/base_unchanged.sh builds a stand-in base and B1 at
-e2220ef (every stage's stamp written by that commit's rules) and shows that
-the head's `make -n` of the final database, GDS, views and B1's layout runs
-no stage and leaves all 13 stamps unchanged (PASS at 2c55846 and again at
-the head, runs/l8-1.rst, Released base). In this session's build the base's
-synthesis and global placement and B1's netlist, made at the head, keep
-their md5 across the derivative's run beside them (same section).
+Every ECO and metal-change script of the flow (the routed-database ECO,
+the spare stubs, B1's edit and route in flow/ and eco/) is used by run 18;
+none was set aside.
 
-RTL freeze: the RTL is frozen as of commit 059b645 (unchanged since then).
-From here on an RTL change needs a reason from a report, a review or a failing
-test, recorded with the change.
+RTL freeze: the RTL was frozen at commit 059b645. It changed after that only
+for findings P1 to P5 (commits 977bb66, c8c39f0, e75dc23 and ba303a1), each
+with a bench run or check that fails on the frozen RTL and passes on the
+fixed one (doc/design_review.rst).
 
 Closed:
 
@@ -104,11 +82,12 @@ Closed:
   corrected to the synthesized size, about twice the plan's estimate, with
   its causes in runs/synthesis-size.rst and the outline derived from it in
   doc/physical.rst.
-* Testbench, coverage and mutants: bench 16 of 16, coverage 100% of lines
-  and branches, mutants 30 of 30 in the first draw and 19 of 20 in the
-  control draw (run 17's base sign-off). The control draw's
-  survivor 102 is proved equivalent at the outputs of ``packet_unit`` by
-  k-induction under the interface's minimum reset length
+* Testbench, coverage and mutants: bench 16 of 16 with the runs of P1 to P4
+  (tb/README.rst), coverage 100% of lines and branches, mutants 30 of 30 in
+  the first draw and 19 of 20 in the control draw (`signoff run --only
+  coverage,mutants` at 9a77877). The control draw's survivor 104 is proved
+  equivalent at the outputs of ``packet_unit`` by k-induction under the
+  interface's minimum reset length, at six and at eight channels
   (``scripts/mutant_proof.py``, runs/mutant-102.rst).
 * Review findings shown failing without their fix: the ``readout`` case now
   starts a run in a pair whose older frame was skipped and ``malformed`` cuts
@@ -119,47 +98,24 @@ Closed:
 * Register names: synthesis keeps one register per slot of the delay lines
   (`memory_share -nowiden`, `memory_collect`, `memory_map`), so the rtl check
   matches them by name.
-* Clock trees by design: run 17 gives clk_core 285.9 / 235.4 / 211.4 ps
-  insertion and 63.5 / 57.3 / 56.5 ps skew at ss / tt / ff, both modes,
-  macro clock pins included (`make clock-check`).
-* Static IR drop: 2.23% on VDD and 2.28% on VSS in run 17's sign-off (limit
-  3%). Over a macro each M8 strap runs on its own net's M4 pin row
-  (runs/route-9c.rst; the trace by layer of run 8 and the grid trials in
-  runs/ir-9.rst, of run 17 in runs/route-17.rst).
-* Hold and slew: with the scan chains reordered by clock leaf, run 17 adds
-  1,925 hold cells at the tree, 246 at global route and 10 cells in the ECO
-  (6 hold cells, 4 slew buffers). Sign-off passes hold (+4.6 ps at ff) and
-  slew at every corner in both modes.
-* ECO on the routed database: only the changed nets are routed, with every
-  other wire held (runs/eco-route.rst); in run 17, 19 nets in 264 s.
-* Spare stubs and B1 from them: the base draws a V1 and M2 stub on 2,240 of
-  2,261 free spare outputs and on 98 of the 99 tie pins of the clusters B1
-  takes (the 99th is reached by a router V1 under the V1 guard); B1 routes
-  its 44 nets from the base's V1 places and adds or drops none (305,867 in
-  both), keeping each stub end one the base drew or one clear of its
-  neighbours (flow/stub_b1.py). Its [frozen] table passes, layer/M1
-  included, and the XOR through M1 is clean (run 17).
-* Project checks on run 17's final database: scan shift through 8 chains of
-  18,758 flops and the floorplan, scan, spare and SLVT check (9 of 9) pass.
-* Hand-off views, built by make for both revisions and read back by a small
-  top level in OpenROAD and OpenSTA (`make views-check`, `make b1-views`),
-  pass on run 17 (runs/route-17.rst; runs/views-readback.rst for what the
-  read-back covers).
-* Spare-cell maps for the base (doc/spare_cells.csv) and for B1
-  (doc/spare_cells_b1.csv, 20 of 2,660 spares used), regenerated from run
-  16's databases.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s, c3ca986 in 16 min 6 s and
-  fbada9c in 16 min 55 s, all at THREADS=4 beside other runs.
-* One `make signoff` from a clean checkout at the head builds and signs off
-  both revisions (run 17, above).
+  fbada9c in 16 min 55 s, and ebe9899 in 32 min 6 s, all at THREADS=4 beside
+  other runs (the last beside two layout runs).
 * The B1 route's scripts no longer repeat the prewire's: the unused
   `b1_route` case of flow/stub_flow.sh and flow/stub_route.py's `prepare`
   are gone, and one wire encoder (flow/eco_splice.py `encode_items`) serves
-  both splices; run 17's prewired database equals run 16's.
+  both splices.
 
 Open:
 
+* Layout of the current RTL: run 18 has not yet given its routed clock
+  trees, static IR drop, ECO, spare stubs and B1 edit, the project's clock,
+  scan shift, four-state and floorplan checks on the final netlist, the
+  hand-off views or the spare-cell maps, nor either sign-off verdict.
+  Release 1.0's figures for these (runs/route-17.rst) are of the RTL before
+  the fixes. doc/integration.rst, doc/spare_cells.rst and the spare-cell
+  maps still give run 16's figures.
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
@@ -174,7 +130,9 @@ Open:
 ## Targets and results
 
 Figures from run 17 (one `make signoff` on a clean clone of 0f550a3, release
-bars applied, runs/route-17.rst) unless the row says otherwise.
+bars applied, runs/route-17.rst) unless the row says otherwise. They are of
+the RTL before the fixes of P1 to P5; run 18 gives the current RTL's
+figures as far as it has gone (runs/route-18.rst).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -197,7 +155,7 @@ bars applied, runs/route-17.rst) unless the row says otherwise.
 | cells | about 52,000 (plan estimate) | 98,667 at synthesis, corrected in doc/physical.rst | run 17 sign-off |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed, lock and record included | run 17 |
 
-B1 (run 17's B1 edit in the same make signoff):
+B1 (run 17's B1 edit in the same make signoff, RTL before the fixes):
 
 | target | requirement | measured |
 |---|---|---|
@@ -225,10 +183,20 @@ with its own macro count (14), detailed route thread count and B1 netlist
 signoff/lopperblade_l8.toml with the locked signoff/lopperblade_l8.limits.toml;
 the outline goal joins the limits once the outline is frozen.
 
-Status: run L8-1 (runs/l8-1.rst), the first full pass, from the checkout
-at commits 71cd4ae to 2c55846 (the flow scripts unchanged between them and
-since), to GDS with the routed-database ECO and the prewire, then
-`make l8-signoff`. Figures of run L8-1:
+Status: the derivative has no layout of the current RTL past global route.
+Run L8-2 (runs/l8-2.rst, commit ebe9899) takes the RTL with the fixes of P1 to
+P5 to global route in the outline held at 754 rows: 111,888 cells in the
+synthesis log, setup +0.4 ps and hold +9.6 ps (ff) at global route, 0
+overflow. Its detailed route, ECO, final database and sign-off were not run,
+because the router's 41 GB did not fit beside run 18. The function sign-off
+below (`make l8-function`) was run at 164464b, before the fixes; the bench of
+the fixed RTL, with the runs of P1 to P4, passes at eight channels in
+`make ci`'s derivative bench.
+
+Run L8-1 (runs/l8-1.rst) is the first full pass, of the RTL before the fixes,
+from the checkout at commits 71cd4ae to 2c55846, to GDS with the
+routed-database ECO and the prewire, then `make l8-signoff`. Its figures
+describe that RTL and do not stand for the current one:
 
 | target | requirement | measured (run L8-1) |
 |---|---|---|
@@ -269,10 +237,15 @@ Closed:
 * `make ci` adds the derivative's lock, design and bench, its placement beside
   the base's, `signoff run --early` on its placed database and its floorplan
   and scan check: passes at 164464b on a clean clone with an empty HOME in
-  24 min 44 s (THREADS=4, beside run L8-1's clock tree and global route).
+  24 min 44 s, and at ebe9899 (bench 16 of 16 at eight channels, outline
+  10 of 10) in 32 min 6 s, both at THREADS=4 beside layout runs.
 
 Open:
 
+* The current RTL (fixes of P1 to P5) is laid out only to global route (run
+  L8-2). Detailed route, the ECO, the final database, `make l8-signoff` and
+  the project's checks on it were not run, so the derivative has no sign-off
+  verdict on the current RTL. The items below are of run L8-1.
 * Clock tree: the tree-stage skew is 64.7 ps at ss against the aim of 55 ps
   (insertion 321.3 ps, aim 320), set by three macros fed from a last-level
   node; within the 80 ps limit, with about 12 ps to add in routing
