@@ -71,7 +71,47 @@ run 17.
 Detailed route
 --------------
 
-Detailed route started at 19:40 with 8 threads and nothing else running. Its
-first iteration ended with 27,346 violations (run 17: 15,210) after about an
-hour, with 38 to 39 GB of memory in use on the machine. The record continues
-as the run reports.
+Detailed route ran from 19:40 to 22:09 with 8 threads and nothing else
+running. It ended with 0 violations after the seventh iteration::
+
+    [INFO DRT-0267] cpu time = 18:06:26, elapsed time = 02:28:25, memory = 37101.29 (MB), peak = 40539.64 (MB)
+
+.. list-table:: violations at the end of each iteration
+   :header-rows: 1
+
+   * - run
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - time
+     - peak
+   * - run 17
+     - 15,210
+     - 2,028
+     - 1,202
+     - 26
+     - 1
+     - 1
+     - 0
+     - 75 min
+     - 39.4 GB
+   * - run 18
+     - 27,346
+     - 3,259
+     - 1,952
+     - 26
+     - 1
+     - 1
+     - 0
+     - 148 min
+     - 40.5 GB
+
+The first iteration left 80% more violations than run 17's and took about an
+hour, and the whole route twice as long. The cause was not diagnosed. The
+core holds 2.4% more cell area in the same outline (54.8% against 54.1% with
+grown cells), and this machine is not the one run 17 ran on, so the two
+causes were not separated. The record continues as the run reports.
