@@ -240,7 +240,7 @@ where a global route finished, else the placer's routability estimate.
      - route-17.rst
    * - run 18
      - ebe9899 (synthesis kept from 9a77877, same RTL)
-     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows; detailed route with 0 violations, ECO under way when recorded
+     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows; detailed route with 0 violations; the ECO route failed with 1 router violation
      - +0.9 at global route
      - 0
      - +10.0 at global route (ff)

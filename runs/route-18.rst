@@ -115,3 +115,22 @@ hour, and the whole route twice as long. The cause was not diagnosed. The
 core holds 2.4% more cell area in the same outline (54.8% against 54.1% with
 grown cells), and this machine is not the one run 17 ran on, so the two
 causes were not separated. The record continues as the run reports.
+
+ECO on the routed database
+--------------------------
+
+Extracted timing on the routed database before the ECO: setup +24.2 ps,
+hold -3.0 ps at ff (-0.2 at ss, +0.1 at tt), and slew misses of up to 33 ps
+on buffered nets. The ECO plan added 9 cells (0 resized or moved) and 17 nets
+to route. The ECO route (flow/eco_route.tcl) routed all 17 changed nets and
+kept every held net (102,503 compared, 0 differing), but left one router
+violation after 1,408 s, so the stage failed and make stopped with no ECO database::
+
+    router violations     1
+    result                FAIL
+    failure: detailed route left 1 violations
+    [ERROR ECO] ECO route failed, see build/lopperblade/reports/8_eco_route.txt
+
+The violation was not located or read before the session ended. The final
+databases, B1's edit, the views, the project's checks on the final netlist
+and both sign-off runs were not run.

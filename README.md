@@ -23,10 +23,11 @@ clear in gates (P5). It is one `make signoff THREADS=8 SIGNOFF_JOBS=5
 SIGNOFF_ARGS="--release --record"` for the base and B1 in a clone of commit
 ebe9899, with the outline frozen at 707 rows.
 
-When this was written, run 18 had finished detailed route with 0 violations
-(19:40 to 22:09, after global route with 0 overflow, setup +0.9 ps at ss and
-hold +10.0 ps at ff) and was in its ECO. Its final databases, B1 edit and
-sign-off had not run, so neither the
+Run 18 finished detailed route with 0 violations (after global route with 0
+overflow, setup +0.9 ps at ss and hold +10.0 ps at ff; routed and extracted,
+setup +24.2 ps and hold -3.0 ps at ff). Its ECO stage then failed: the ECO
+route of 9 added cells and 17 nets left one router violation, not yet read.
+Its final databases, B1 edit and sign-off were not run, so neither the
 base nor B1 has a sign-off verdict on the current RTL, and nothing is
 released. runs/route-18.rst records the run as far as it has gone.
 
