@@ -4,11 +4,15 @@ set nets $::env(ECO_NETS)
 set output $::env(ECO_OUTPUT)
 set guides [expr {[info exists ::env(ECO_GUIDES)] ? $::env(ECO_GUIDES) : "-"}]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+set widened [expr {[info exists ::env(ECO_WIDEN)] ? $::env(ECO_WIDEN) : 0}]
 set stage [file rootname [file tail $output]]
 if {$round > 0} {
   set stage ${stage}_v1_round$round
 }
 set work $::env(RESULTS)/${stage}_scratch
+if {$widened > 0} {
+  set work $::env(RESULTS)/${stage}_widen${widened}_scratch
+}
 set reports $::env(REPORTS)
 file mkdir $work $reports
 set_thread_count $::env(THREADS)
@@ -91,6 +95,24 @@ regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
 close $status
 puts "eco route: $violations violations, $seconds s, peak [expr {$peak_kb / 1024}] MB"
 write_db $work/routed.odb
+
+# WIDENING
+# Held nets are special wires in the scratch design, so the router cannot move one that a
+# changed net's new cell or wire now meets: a short between the two stays. When the route
+# leaves violations, the held nets that they name lose their wires and the route runs
+# again in a run of this script of its own, with those nets added to the changed ones and
+# routed from a global route of the scratch design. At most two such runs; the one that
+# widened stops here.
+if {$violations > 0 && $round == 0 && $widened < 2} {
+  set next [expr {$widened + 1}]
+  file copy -force $reports/${stage}_drc.rpt $reports/${stage}_drc_widen$next.rpt
+  exec {*}$splice widen $input $nets $reports/${stage}_drc.rpt $work/widened.odb $work/widened_nets.txt \
+    $reports/${stage}_widen_$next.txt >@ stdout 2>@ stderr
+  array set ::env [list ECO_WIDEN $next ECO_INPUT $work/widened.odb ECO_NETS $work/widened_nets.txt \
+    ECO_GUIDES - ECO_OUTPUT $output]
+  exec openroad -exit $flow/eco_route.tcl >@ stdout 2>@ stderr
+  exit
+}
 
 # SPLICE AND CHECKS
 # Only the changed nets' wires are copied from the scratch design into the input database.

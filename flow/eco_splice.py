@@ -694,7 +694,68 @@ def v1guard(arguments):
                                       f"V1 blockages            {len(blocks)}"]) + "\n")
 
 
-STEPS = {"hold": hold, "splice": splice, "compare": compare, "opens": opens, "placement": placement, "v1guard": v1guard}
+def widen(arguments):
+    """Input database, changed nets, the router's marker file, then the unwired database,
+    the widened net list and a report. Each violation names its nets; those that are held
+    (routed, outside the change list) lose their wires, so that the next route can move
+    them. The step fails when a violation names no net, or names only changed nets, since
+    a route with the same nets would give the same result."""
+    source, names_path, markers, unwired, nets_path, report = arguments
+    database, block = read_database(source)
+    names = read_names(names_path)
+    changed = set(names)
+    violations = []
+    current = None
+    with open(markers) as file:
+        for line in file:
+            text = line.strip()
+            if text.startswith("violation type:"):
+                current = {"type": text.split(":", 1)[1].strip(), "nets": [], "other": [], "where": ""}
+                violations.append(current)
+            elif text.startswith("srcs:"):
+                if current is None:
+                    raise EcoError(f"{markers}: sources before a violation: {text}")
+                for source_name in text.split()[1:]:
+                    kind, _, name = source_name.partition(":")
+                    (current["nets"] if kind == "net" else current["other"]).append(name if kind == "net" else source_name)
+            elif text.startswith("bbox"):
+                if current is None:
+                    raise EcoError(f"{markers}: a box before a violation: {text}")
+                current["where"] = text
+            elif text:
+                raise EcoError(f"{markers}: unparsed line: {text}")
+    if not violations:
+        raise EcoError(f"{markers} holds no violation")
+    found = []
+    lines = [f"violations              {len(violations)}"]
+    for violation in violations:
+        if not violation["nets"]:
+            raise EcoError(f"a {violation['type']} violation names no net ({violation['where']})")
+        for name in violation["nets"]:
+            net = block.findNet(name)
+            if net is None:
+                raise EcoError(f"{name} of a {violation['type']} violation is not in {source}")
+            if name in changed or name in found:
+                continue
+            if net.isSpecial() or net.getWire() is None:
+                raise EcoError(f"{name} of a {violation['type']} violation is special or unrouted")
+            found.append(name)
+        lines.append(f"  {violation['type']}: {' '.join(violation['nets'] + violation['other'])} {violation['where']}")
+    if not found:
+        raise EcoError("every violation lies between changed nets only: a second route would repeat the first")
+    for name in found:
+        odb.dbWire_destroy(block.findNet(name).getWire())
+    odb.write_db(database, unwired)
+    with open(nets_path, "w") as file:
+        file.write("".join(f"{name}\n" for name in names + found))
+    lines += [f"held nets unwired       {len(found)}"] + [f"  {name}" for name in found]
+    with open(report, "w") as file:
+        file.write("\n".join(lines) + "\n")
+    print("eco widen: " + "; ".join(lines[:1] + [lines[-len(found) - 1]]))
+
+
+STEPS = {"hold": hold, "splice": splice, "compare": compare, "opens": opens, "placement": placement, "v1guard": v1guard,
+         "widen": widen}
 
 if __name__ == "__main__":
     try:
