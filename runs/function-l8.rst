@@ -255,3 +255,26 @@ Not run
   file are unchanged, and ``scripts/mutant_proof.py`` run without
   ``--lag-channels`` reads the packet unit with the parameters it used before.
 * Another ``--seed`` of the mutant draw.
+
+Function sign-off of the RTL with the fixes of P1 to P5
+--------------------------------------------------------
+
+``make l8-function THREADS=6`` was run on 2026-12-29 from 02:35 to 02:46
+(UTC) in a clone of commit 8628820, whose RTL is that of the fixes of P1 to
+P5, beside run 18's ECO route. Its output (``build/signoff/l8_function``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 20 s
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  coverage     3 of 3 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 372 s
+    figures: bench_frame_cycles=512 bench_latency_cycles=241
+    SIGNOFF PARTIAL lopperblade-l8 (not signed off): 5 passed; not run: ...
+
+Coverage: lines 1,256 of 1,256, branches 543 of 543. Mutants: 30 of 30 in
+the first draw (one other proved equivalent by the command), 19 of 20 in the
+control draw; the survivor is 104, ``'~cut' stuck at 1 in 'return_end &
+~cut'`` at readout_sequencer.sv line 292, the mutant that runs/mutant-102.rst
+proves equivalent at eight channels.
