@@ -68,8 +68,25 @@ FIFO's level (placement) or the packet former's ``outstanding`` count
 after repair with 0.4 ps to spare at global route. The base's same path is
 not its worst at global route (run 18).
 
+Router memory trial
+-------------------
+
+The base's router needs 40.5 GB (run 18) and the derivative's 41.5 GB (run
+L8-1) at 8 threads, so neither can run beside anything large. To see whether
+fewer threads would let the derivative's route run beside the base's sign-off,
+flow/detail_route.tcl was run on run L8-2's global route (a scratch results
+folder linked to ``7_grt.odb`` and ``7_grt.guide``) at 6 threads from 02:10
+(UTC, 29 December) beside run 18's ECO route, with scripts/route_memory.py
+watching. Pin access and track assignment ended at 3.49 GB; at about 12% of
+the first iteration the router held 24.8 GB resident (VmRSS and VmHWM
+equal), where run 10's base router at 8 threads held 14.0 GB at 10%
+(runs/route-10.rst). The trial was stopped there at 02:35. Fewer threads do
+not make the route fit beside another large job, so the derivative's
+route is pinned at 10 threads (derivative/l8.mk) and runs alone.
+
 Not run
 -------
 
 Detailed route, the ECO, the final database and the derivative's sign-off
-were not run on this RTL. Run L8-1's figures are of the RTL before the fixes.
+were not run on this RTL in run L8-2. Run L8-1's figures are of the RTL
+before the fixes.

@@ -131,6 +131,37 @@ violation after 1,408 s, so the stage failed and make stopped with no ECO databa
     failure: detailed route left 1 violations
     [ERROR ECO] ECO route failed, see build/lopperblade/reports/8_eco_route.txt
 
-The violation was not located or read before the session ended. The final
-databases, B1's edit, the views, the project's checks on the final netlist
-and both sign-off runs were not run.
+The violation, in ``build/lopperblade/reports/8_eco_drc.rpt``, is one
+short on M2 between a held net and a changed one::
+
+    violation type: Short
+        srcs: net:_031278_ net:eco_slew_net_010836
+        bbox = (247.5310, 81.3060) - (247.5950, 81.3240) on Layer M2
+
+The ECO route holds every unchanged net as special wires, which the router
+cannot move, so a second route of the same nets gives the same result.
+Commit 8628820 adds a widening step to flow/eco_route.tcl: when the route
+leaves violations, the held nets that they name lose their wires
+(flow/eco_splice.py ``widen``) and a run of the script of its own routes the
+changed nets and those together from a global route of the scratch design,
+at most twice. The step fails when a violation names no net or only changed
+nets; it was seen to fail on a marker file with an unparsed line.
+
+Make was started again in the same clone and build folder at 02:02 (UTC,
+29 December) after ``git pull`` to 8628820, with the same command. Only the
+ECO route's stamp had changed (it holds flow/eco_route.tcl and
+flow/eco_splice.py), so make resumed there::
+
+    eco route: 1 violations, 1455 s, peak 6496 MB
+    eco widen: violations              1; held nets unwired       1
+    eco hold: 18 changed nets, 102422 held nets as special wires, ...
+    eco route: 0 violations, 395 s, peak 7492 MB
+    eco placement: check_placement passed on build/lopperblade/8_eco.odb
+    v1 guard: ... router V1 too close     0
+    eco route: V1 guard round 1 found nothing to route again
+
+The first route repeated the failed one exactly (the same violation); the
+second, with ``_031278_`` added, routed 18 nets with 0 violations, 0 open,
+and 0 of 102,502 held nets differing. The prewire then drew B1's spare stubs
+(stub route 0 violations in 60 s, 3 changed nets, 0 held nets differing,
+0 router V1 too close).
