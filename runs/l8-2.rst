@@ -75,7 +75,7 @@ The base's router needs 40.5 GB (run 18) and the derivative's 41.5 GB (run
 L8-1) at 8 threads, so neither can run beside anything large. To see whether
 fewer threads would let the derivative's route run beside the base's sign-off,
 flow/detail_route.tcl was run on run L8-2's global route (a scratch results
-folder linked to ``7_grt.odb`` and ``7_grt.guide``) at 6 threads from 02:10
+folder linked to ``7_grt.odb`` and ``7_grt.guide``) at 6 threads from 02:03
 (UTC, 29 December) beside run 18's ECO route, with scripts/route_memory.py
 watching. Pin access and track assignment ended at 3.49 GB; at about 12% of
 the first iteration the router held 24.8 GB resident (VmRSS and VmHWM
