@@ -1,19 +1,19 @@
 name,figure,value
 lopperblade,bench_frame_cycles,512
 lopperblade,bench_latency_cycles,241
-lopperblade,cell_area_um2,15994.3
+lopperblade,cell_area_um2,16259.3
 lopperblade,core_area_um2,58302.4
 lopperblade,die_area_um2,59963.3
 lopperblade,excepted_endpoints,600
 lopperblade,exceptions,10
-lopperblade,hold_slack_ns,0.004587
+lopperblade,hold_slack_ns,0.004589
 lopperblade,max_delays_ns,0.976562
 lopperblade,period_ns,0.976562
-lopperblade,power_mw,100.304
-lopperblade,setup_slack_ns,0.030302
-lopperblade,synth_cells,98667
-lopperblade,timed_endpoints,79370
-lopperblade,wire_length_um,666723
+lopperblade,power_mw,100.15
+lopperblade,setup_slack_ns,0.023906
+lopperblade,synth_cells,101675
+lopperblade,timed_endpoints,79308
+lopperblade,wire_length_um,663041
 lopperblade-b1,bench_frame_cycles,512
 lopperblade-b1,bench_latency_cycles,241
 lopperblade-b1,cell_area_um2,15994.3
