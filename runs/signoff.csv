@@ -16,16 +16,16 @@ lopperblade,timed_endpoints,79308
 lopperblade,wire_length_um,663041
 lopperblade-b1,bench_frame_cycles,512
 lopperblade-b1,bench_latency_cycles,241
-lopperblade-b1,cell_area_um2,15994.3
+lopperblade-b1,cell_area_um2,16259.3
 lopperblade-b1,core_area_um2,58302.4
 lopperblade-b1,die_area_um2,59963.3
 lopperblade-b1,excepted_endpoints,600
 lopperblade-b1,exceptions,10
-lopperblade-b1,hold_slack_ns,0.004587
+lopperblade-b1,hold_slack_ns,0.004589
 lopperblade-b1,max_delays_ns,0.976562
 lopperblade-b1,period_ns,0.976562
-lopperblade-b1,power_mw,100.321
-lopperblade-b1,setup_slack_ns,0.030302
-lopperblade-b1,synth_cells,98530
-lopperblade-b1,timed_endpoints,79372
-lopperblade-b1,wire_length_um,667188
+lopperblade-b1,power_mw,100.168
+lopperblade-b1,setup_slack_ns,0.023906
+lopperblade-b1,synth_cells,101711
+lopperblade-b1,timed_endpoints,79310
+lopperblade-b1,wire_length_um,663516

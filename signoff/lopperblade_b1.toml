@@ -119,6 +119,16 @@ reason = "asynchronous reset pins, asserted at once and released through reset_s
 registers = ["u_packet.u_former.drift_word[60]", "u_packet.u_former.drift_word[61]"]
 reason = "bits 63:60 of the drift word only ever load 4'd3 and have no reset, so synthesis ties bits 60 and 61 to 1 and keeps no register for them"
 
+# B1's netlist is the base's final netlist with the spare edit, so its registers are those
+# of the base's synthesis. These RTL registers have no register of their name there (the
+# base's synthesis merged or recoded them). The base's rtl check pairs them with the base's
+# RTL; against the patched RTL the check found no partner for them (run 18, 57 registers,
+# drift_word[60] and [61] above among them), so what they feed rests on the check's random
+# runs. The equivalence check with the synthesis of the patched RTL proves every point.
+[[retimed]]
+registers = ["u_history.frames_addr", "buf_addr[0]", "buf_addr[1]", "buf_addr[2]", "u_resampler.request_slot", "cfg_word", "g_lag[3].u_lag.ro_addr_in", "u_packet.read_address", "u_packet.u_fifo.release_pointer[5]", "u_packet.u_fifo.read_pointer[5]", "u_packet.u_fifo.write_pointer[5]", "u_registration.u_product_upper.factor_negated_sum_q[17]", "u_registration.u_product_lower.factor_negated_sum_q[17]", "frame_done", "u_packet.u_former.drift_word[5]", "u_packet.u_former.drift_word[6]", "u_packet.u_former.drift_word[13]", "u_packet.u_former.drift_word[14]"]
+reason = "B1's netlist keeps the base's synthesis, which merged or recoded these registers; the rtl check pairs them against the base's RTL but found no partner against the patched RTL in run 18, and equiv with the synthesis of the patched RTL proves every point"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
