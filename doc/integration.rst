@@ -166,7 +166,7 @@ asynchronous to each other. Each has a tree of its own from its pin on the
 south edge. The top's clock spine must deliver both pins with the latency
 that the block's views carry, so that the port budgets hold.
 
-The insertion and skew of the block's trees on run 16's final database,
+The insertion and skew of the block's trees on run 18's final database,
 with extracted parasitics and without derates, from ``make clock-check``
 (one session for each mode and corner; both modes give the same figures):
 
@@ -178,19 +178,19 @@ with extracted parasitics and without derates, from ``make clock-check``
      - tt
      - ff
    * - ``clk_core``
-     - 285.9 / 266.5, 63.5
-     - 235.4 / 212.0, 57.3
-     - 211.4 / 184.2, 56.5
+     - 286.5 / 264.9, 69.2
+     - 236.7 / 210.9, 64.5
+     - 213.0 / 183.4, 64.3
    * - ``clk_fabric``
-     - 144.0 / 137.8, 12.1
-     - 120.0 / 113.8, 11.7
-     - 108.4 / 102.2, 11.8
+     - 142.7 / 138.2, 9.6
+     - 118.7 / 114.2, 9.1
+     - 107.3 / 102.6, 9.2
 
 The port budgets count from the mean arrival at the port registers, so the
 spine's latency to each clock pin must match across the four copies within
 the top's own skew budget; the block's own targets (350 ps insertion, 80 ps
-skew at every corner) hold. The 12 macro clock pins arrive 44 ps ahead of the
-register mean down to 2 ps behind it at ss.
+skew at every corner) hold. The 12 macro clock pins arrive 47.7 ps ahead of the
+register mean down to 4.2 ps behind it at ss.
 
 Resets
 ------
@@ -203,10 +203,17 @@ order.
 Scan
 ----
 
-Eight chains of 18,758 flops in all run from ``scan_in[i]`` to
+Eight chains of 18,745 flops in all (run 18) run from ``scan_in[i]`` to
 ``scan_out[i]``, clocked by both clocks at 100 MHz with ``scan_en`` at 1.
 ``make scan-shift`` flushes every chain of the final netlist, and its
 chain file lists the flops of each chain in shift order.
+
+With ``scan_en`` at 0, each ``scan_out[i]`` shows the state of the last flop
+of its chain. In run 18 that flop is a data register without reset on six
+chains (all but 1 and 6, which end on spare flops with a tied input), so
+those six pins are unknown after reset until their flop is first written, and the project's four-state check fails on them (README, Open). A
+top that needs a known level on these pins in functional mode must gate them
+with ``scan_en`` outside the block.
 
 Power
 -----
@@ -215,7 +222,7 @@ The block is fed from the ASIC's top grid at M9 points on an array of 40 um
 pitch per rail, starting 20 um from the south and west edges, each point on
 the nearest M9 strap of its net. The sign-off configuration holds these
 points. The block's static drop must stay within 3% per rail from the feed
-points, and run 16's sign-off gives 2.23% on VDD and 2.28% on VSS. Its share of the chip's budget is this 3%, and the
+points, and run 18's sign-off gives 2.16% on VDD and 2.26% on VSS. Its share of the chip's budget is this 3%, and the
 top grid's drop to the feed points adds to it.
 
 The supply pins in the LEF are the M9 straps, 1.9 um wide at a 7.2 um pitch
@@ -254,7 +261,7 @@ block's internal clock delay from every arc and reports false misses.
 Not checked
 -----------
 
-* The read-back passed on run 16's views of both revisions, written by make
+* The read-back passed on run 18's views of both revisions, written by make
   from their final databases (``make views-check`` and ``make b1-views`` in
   make signoff); see the run records named in the README.
 * The Liberty models hold no derates. The 5% OCV and the macros' 10% derate

@@ -165,3 +165,72 @@ second, with ``_031278_`` added, routed 18 nets with 0 violations, 0 open,
 and 0 of 102,502 held nets differing. The prewire then drew B1's spare stubs
 (stub route 0 violations in 60 s, 3 changed nets, 0 held nets differing,
 0 router V1 too close).
+
+Final database
+--------------
+
+The final stage (fill, extraction, timing at ss, tt and ff; ``reports/final_summary.txt``)::
+
+    corner ss setup: clk_core +23.9 ps, clk_fabric +77.2 ps, path delay +109.7 ps
+    corner ss hold:  clk_core +22.9 ps, clk_fabric +38.5 ps
+    corner tt setup: clk_core +162.0 ps; hold clk_core +13.6 ps
+    worst slack min 4.6 (ff)
+
+``make signoff`` then failed its sign-off branches at once: version 1.6d of
+the sign-off command refuses ``--release`` together with ``--record``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The branches' other steps ran (below). The sign-off runs were started by hand
+in the clone, each with its own output folder: ``signoff run
+signoff/lopperblade.toml -D build=build -j 5 --record --out
+build/signoff/full`` at 03:11 and ``signoff run signoff/lopperblade_b1.toml
+-D build=build -j 4 --record --out build/signoff/b1_record`` at 03:20, with
+``env -u SCAN_ENABLE_FREE`` as make gives it.
+
+Project checks on the final databases
+-------------------------------------
+
+From the branches of the same make (``run18c.log`` in the cache folder):
+
+* ``make clock-check``: passes. clk_core insertion max / mean 286.5 / 264.9
+  ps at ss, skew 69.2 ps; 236.7 / 210.9, 64.5 at tt; 213.0 / 183.4, 64.3 at
+  ff. clk_fabric 142.7 / 138.2, 9.6 at ss. Both modes the same. Macro clock
+  pins 47.7 ps ahead of the register mean to 4.2 ps behind it at ss.
+* ``make scan-shift``: ``SCAN SHIFT PASS: 8 chains of lopperblade, 18745
+  flops, 19397 bits out``.
+* scripts/check_floorplan.py: 9 passed, 0 failed (utilization 54.1%, aspect
+  1.600:1, spares 2,660 cells in 133 clusters, 2.57% of 103,350 instances,
+  within 18.2 um, SLVT 1.3%).
+* ``make views-check`` (base and B1): SDC alone passes in func and shift,
+  top floorplan passes, top timing passes at ss, tt and ff.
+* ``make four-state`` on ``build/lopperblade/9_final.v`` (103,362 cells,
+  18,753 flops): fails::
+
+      FAIL scan_out is x1xxxx1x at 24.414 ns
+      FAIL with 1606 faults and 4 result words at 905.273 ns
+
+  ``res_valid`` and ``res_last`` are known from the fourth fabric edge and the
+  status and ID replies arrive word for word; the 1,606 faults are the
+  samples of ``scan_out`` on the falling edges of both clocks. Six bits stay
+  unknown for the whole run. Traced on the final database (the driver of
+  each ``scan_out`` port through its buffer), each is the last flop of its
+  chain, a data register with no reset, for instance
+  ``u_registration.reference_q[41]`` at ``scan_out[0]`` and
+  ``u_packet.u_stream.skid_word[59]`` at ``scan_out[7]``; chains 1 and 6 end
+  on spare flops, whose tied input makes them known. The RTL and the
+  synthesized netlist tie ``scan_out`` low, so the check could not see this
+  before the chains were stitched. Meeting it needs a reset flop at the end
+  of each chain and a new layout; it is listed in signoff/pending.
+
+B1
+--
+
+B1's edit on the base's final database connected 20 spare cells (clusters 51,
+61 and 83) and 44 nets to route; the stub route took 99 stubs as drawn, kept
+5 same-net wires whole, grew 1 stub end, and routed with 0 violations in
+204 s (peak 6.4 GB); the splice found 0 held nets differing and 0 open
+changed nets; V1 places 313,379 in base and revision, 0 added, 0 dropped;
+``eco compare: 0 held nets differ``; check_placement passes. ``make b1-xor``:
+``XOR PASS: 19 layers through M1 equal``. ``make b1-four-state`` fails as
+the base's does (the same six ``scan_out`` bits).

@@ -14,35 +14,34 @@ with the 14 macros of the requirements (below).
 
 ## Status
 
-Run 18 (runs/route-18.rst) is the first layout of the RTL with the fixes of
-findings P1 to P5 (doc/design_review.rst, Findings at the ports): a command
-that ends a run in the cycle of a frame's decision (P1), a fabric reset while
-a readout's last words wait at the port (P2), a status formed as a readout is
-cut (P3), reference words at a core reset (P4) and the result FIFO's pointer
-clear in gates (P5). It is one `make signoff THREADS=8 SIGNOFF_JOBS=5
-SIGNOFF_ARGS="--release --record"` for the base and B1 in a clone of commit
-ebe9899, with the outline frozen at 707 rows.
+Run 18 (runs/route-18.rst) is the layout of the current RTL, with the fixes
+of findings P1 to P5 (doc/design_review.rst, Findings at the ports), for the
+base and B1. Its databases were built by one `make signoff THREADS=8` in a
+clone: the stages to detailed route at commit ebe9899 (outline frozen at
+707 rows), the rest from the ECO route on at commit 8628820, whose ECO route
+widens a route that leaves a violation. Every figure below is run 18's
+unless the row says otherwise.
 
-Run 18 finished detailed route with 0 violations (after global route with 0
-overflow, setup +0.9 ps at ss and hold +10.0 ps at ff; routed and extracted,
-setup +24.2 ps and hold -3.0 ps at ff). Its ECO stage then failed: the ECO
-route of 9 added cells and 17 nets left one router violation, not yet read.
-Its final databases, B1 edit and sign-off were not run, so neither the
-base nor B1 has a sign-off verdict on the current RTL, and nothing is
-released. runs/route-18.rst records the run as far as it has gone.
-
-Release 1.0 (commit 0f550a3, run 17) no longer stands. Its RTL has the faults
-P1 to P4, two of which lose data, and the four-state check was never run on
-its netlists. Its databases and views are not to be used.
-
-The eight-channel derivative `lopperblade-l8` carries the same fixes and has
-been taken to global route on them (run L8-2, runs/l8-2.rst); section
-Eight-channel derivative below.
+* Base `lopperblade`: @BASE_VERDICT@
+* B1 `lopperblade-b1`: @B1_VERDICT@
+* The project's four-state check (`make four-state`, `make b1-four-state`)
+  fails on both final netlists: six `scan_out` bits stay unknown after reset
+  in functional mode, each the last flop of its scan chain, a data register
+  without reset. It is listed in signoff/pending, and `make signoff` fails on
+  it (Open, below). Every other project check passes on the final databases.
+* No release is declared on run 18 while the four-state check fails.
+  Release 1.0 (commit 0f550a3, run 17) no longer stands: its RTL has the
+  faults P1 to P4, two of which lose data, and its databases and views are
+  not to be used.
+* The eight-channel derivative `lopperblade-l8` carries the same fixes. Its
+  function sign-off passes on them (runs/function-l8.rst), and its layout
+  stands at global route (run L8-2, runs/l8-2.rst): no sign-off verdict
+  (section Eight-channel derivative).
 
 ## Release notes
 
-The base `lopperblade` and the metal-only stepping B1 (`lopperblade-b1`) as
-built in run 18:
+What run 18 delivers for the base `lopperblade` and the metal-only stepping
+B1 (`lopperblade-b1`), not released (Status):
 
 * Function: the drift-compensated speckle correlator of doc/specification.rst
   at six lag channels (12 SRAM macros), 1.024 GHz core and 800 MHz fabric
@@ -50,29 +49,34 @@ built in run 18:
 * B1 adds the two changes of the specification's metal-only respin (a frame
   whose integer shift reaches 4 in magnitude on either axis is neither
   accumulated nor counted; a sticky status flag, read in the status packet
-  and cleared by reset) by rewiring spare cells on M2 and above: the
+  and cleared by reset) by rewiring 20 spare cells on M2 and above: the
   placement, the layers through M1 and the V1 places equal the base's
   (eco/b1.patch, flow/eco_b1.tcl, doc/b1.rst).
 * Hand-off views for both revisions from `make views` and `make b1-views`:
   GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and a resolved
-  SDC for each mode, read back by a small top level (runs/views-readback.rst).
-  doc/integration.rst gives what chip integration needs: port budgets, the
-  clock insertion the spine must match, resets, scan, the power feed and the
-  IR share, and what was not checked.
-* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv.
+  SDC for each mode, read back by a small top level (`make views-check`,
+  passed in run 18 for both). doc/integration.rst gives what chip
+  integration needs: port budgets, the clock insertion the spine must match,
+  resets, scan (with the unknown `scan_out` bits), the power feed and the IR
+  share, and what was not checked.
+* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (run 18).
 * Known limits: the macros have typical-only timing views, so figures on
   their paths are estimates; the kit has no LVS device deck and no antenna
   rules; the DRC deck runs on a sample of the die's windows; the Liberty
   models carry no derates. The open items below stay open.
 
-Every ECO and metal-change script of the flow (the routed-database ECO,
-the spare stubs, B1's edit and route in flow/ and eco/) is used by run 18;
-none was set aside.
+Every ECO and metal-change script of the flow (the routed-database ECO and
+its route, the spare stubs, B1's edit and route in flow/ and eco/) is used
+by run 18; none was set aside.
 
 RTL freeze: the RTL was frozen at commit 059b645. It changed after that only
 for findings P1 to P5 (commits 977bb66, c8c39f0, e75dc23 and ba303a1), each
 with a bench run or check that fails on the frozen RTL and passes on the
 fixed one (doc/design_review.rst).
+
+Sign-off figures are recorded in runs/signoff.csv by a `signoff run
+--record` of their own (the command refuses `--record` with `--release`);
+`make signoff SIGNOFF_ARGS=--release` then compares with them.
 
 Closed:
 
@@ -86,11 +90,11 @@ Closed:
   doc/physical.rst.
 * Testbench, coverage and mutants: bench 16 of 16 with the runs of P1 to P4
   (tb/README.rst), coverage 100% of lines and branches, mutants 30 of 30 in
-  the first draw and 19 of 20 in the control draw (`signoff run --only
-  coverage,mutants` at 9a77877). The control draw's survivor 104 is proved
-  equivalent at the outputs of ``packet_unit`` by k-induction under the
-  interface's minimum reset length, at six and at eight channels
-  (``scripts/mutant_proof.py``, runs/mutant-102.rst).
+  the first draw and 19 of 20 in the control draw (run 18's sign-off). The
+  control draw's survivor 104 is proved equivalent at the outputs of
+  ``packet_unit`` by k-induction under the interface's minimum reset
+  length, at six and at eight channels (``scripts/mutant_proof.py``,
+  runs/mutant-102.rst).
 * Review findings shown failing without their fix: the ``readout`` case now
   starts a run in a pair whose older frame was skipped and ``malformed`` cuts
   one frame between two good ones at full rate, so the R8 base and D3 buffer
@@ -100,27 +104,38 @@ Closed:
 * Register names: synthesis keeps one register per slot of the delay lines
   (`memory_share -nowiden`, `memory_collect`, `memory_map`), so the rtl check
   matches them by name.
+* Layout of the current RTL (run 18): detailed route, the ECO route, the
+  spare stubs and B1's edit with 0 router violations; the project's clock,
+  scan shift, floorplan and view read-back checks pass on both final
+  databases; B1's XOR through M1 passes.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
-  a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s, c3ca986 in 16 min 6 s and
-  fbada9c in 16 min 55 s, and ebe9899 in 32 min 6 s, all at THREADS=4 beside
-  other runs (the last beside two layout runs).
-* The B1 route's scripts no longer repeat the prewire's: the unused
-  `b1_route` case of flow/stub_flow.sh and flow/stub_route.py's `prepare`
-  are gone, and one wire encoder (flow/eco_splice.py `encode_items`) serves
-  both splices.
+  a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
+  c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s and ebe9899 in 32 min 6 s,
+  all at THREADS=4 beside other runs (the last beside two layout runs).
 
 Open:
 
-* Layout of the current RTL: run 18 has not yet given its routed clock
-  trees, static IR drop, ECO, spare stubs and B1 edit, the project's clock,
-  scan shift, four-state and floorplan checks on the final netlist, the
-  hand-off views or the spare-cell maps, nor either sign-off verdict.
-  Release 1.0's figures for these (runs/route-17.rst) are of the RTL before
-  the fixes. doc/integration.rst, doc/spare_cells.rst and the spare-cell
-  maps still give run 16's figures.
+* Four-state check on the final netlists: fails on ``scan_out`` bits 0, 2
+  to 5 and 7 for the base and B1 (runs/route-18.rst, signoff/pending). The
+  chains end where the scan stitch of the placed design put them; a reset
+  flop at each chain's end needs a new layout. The RTL and the synthesized
+  netlist tie ``scan_out`` low, so `make four-state-rtl` cannot see it.
+* B1's rtl check pairs 57 registers of the patched RTL (those that the
+  base's synthesis merged or recoded) only through its random runs, listed
+  under ``[[retimed]]`` in signoff/lopperblade_b1.toml; the base's rtl check
+  proves the same registers. Why the pairing differs was not found.
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
+* Weakness: the readout tail's word count (P2) is the worst path at
+  placement (+9.9 ps, ideal clocks); routed, the worst path is a multiplier
+  stage of the registration's complex product (+23.9 ps).
+* Weakness: a status formed while a readout's last words wait at the port
+  shows readout_busy 0, and a cut of that tail is reported in the next
+  status (stated in the interface note).
+* Run 18's detailed route took 148 min against run 17's 75 (27,346
+  violations after the first iteration against 15,210) at 54.8% fill; the
+  causes (more cell area, another machine) were not separated.
 * Found reading the release's documents: the top-level read-back's
   constraints (tests/top/lopperblade_top.sdc) give ``scan_in[7]`` 440 ps,
   where the func mode's constraints give it 560 ps against clk_fabric, so
@@ -131,47 +146,46 @@ Open:
 
 ## Targets and results
 
-Figures from run 17 (one `make signoff` on a clean clone of 0f550a3, release
-bars applied, runs/route-17.rst) unless the row says otherwise. They are of
-the RTL before the fixes of P1 to P5; run 18 gives the current RTL's
-figures as far as it has gone (runs/route-18.rst).
+Figures from run 18 (runs/route-18.rst): sign-off figures from its
+`signoff run --record` (`build/signoff/full/report.json`), the rest from the
+make named in the row.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, run 17 sign-off |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, run 17 sign-off |
-| setup at SS | slack at least 0 | +30.3 ps (ss, func); +169.8 / +214.2 ps at tt / ff; shift +434.9 ps at ss | run 17 sign-off |
-| hold at SS, TT, FF | slack at least 0 | +16.0 / +11.5 / +4.6 ps at ss / tt / ff, both modes | run 17 sign-off |
-| hold buffers | as few as the tree allows | 1,925 at the tree, 246 at global route, 6 in the ECO | run 17 logs |
-| insertion delay | at most 350 ps | clk_core 285.9 / 235.4 / 211.4 ps at ss / tt / ff, both modes (extracted) | run 17, `make clock-check` |
-| skew | at most 80 ps | clk_core 63.5 / 57.3 / 56.5 ps; clk_fabric 12.1 / 11.7 / 11.8 ps | run 17, `make clock-check` |
-| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 53.7%, die 59,963 um2 | run 17, scripts/check_floorplan.py and sign-off goals |
-| detailed route | no violation | 0; 0 after the ECO route, the V1 guard and the prewire | run 17 |
-| static IR drop | at most 3% per rail | 2.23% VDD, 2.28% VSS | run 17 sign-off |
-| DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | run 17 sign-off |
-| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | run 17 sign-off |
-| SLVT share | at most 32% of cells | 1.3% of 101,018 cells | run 17, scripts/check_floorplan.py |
-| spare cells | at least 2%, within 30 um | 2.63% of 101,018 instances, 17.8 um | run 17, scripts/check_floorplan.py |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,758 flops; `make scan-shift` passes | run 17 |
-| power | (reported) | 100.3 mW | run 17 sign-off |
-| cells | about 52,000 (plan estimate) | 98,667 at synthesis, corrected in doc/physical.rst | run 17 sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed, lock and record included | run 17 |
+| sustained frame period | at most 512 core cycles | 512 | bench `workload`, sign-off |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, sign-off |
+| setup at SS | slack at least 0 | +23.9 ps (ss, func); +163.1 / +206.8 ps at tt / ff; shift +489.0 / +641.7 / +725.4 ps | sign-off |
+| hold at SS, TT, FF | slack at least 0 | +21.4 / +13.6 / +4.6 ps at ss / tt / ff, both modes | sign-off |
+| hold buffers | as few as the tree allows | 1,739 at the tree, 106 at global route, 5 in the ECO (and 4 slew buffers) | run 18 logs |
+| insertion delay | at most 350 ps | clk_core 286.5 / 236.7 / 213.0 ps at ss / tt / ff, both modes (extracted) | `make clock-check` |
+| skew | at most 80 ps | clk_core 69.2 / 64.5 / 64.3 ps; clk_fabric 9.6 / 9.1 / 9.2 ps | `make clock-check` |
+| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 54.1%, die 59,963 um2 | scripts/check_floorplan.py, sign-off goals |
+| detailed route | no violation | 0; 0 after the ECO route (widened once), the V1 guard and the prewire | flow logs |
+| static IR drop | at most 3% per rail | 2.16% VDD, 2.26% VSS | sign-off |
+| DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | sign-off |
+| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | sign-off |
+| SLVT share | at most 32% of cells | 1.3% of 103,350 cells | scripts/check_floorplan.py |
+| spare cells | at least 2%, within 30 um | 2.57% of 103,350 instances, 18.2 um | scripts/check_floorplan.py |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,745 flops; `make scan-shift` passes | make signoff |
+| four-state after reset | no control output unknown | fails: six `scan_out` bits unknown (res_valid, res_last known; status and ID replies exact) | `make four-state` |
+| power | (reported) | 100.2 mW | sign-off |
+| cells | about 52,000 (plan estimate) | 101,675 at synthesis, corrected in doc/physical.rst | sign-off |
+| sign-off | SIGNOFF PASS | @BASE_ROW@ | sign-off |
 
-B1 (run 17's B1 edit in the same make signoff, RTL before the fixes):
+B1 (run 18's B1 edit on run 18's base final database):
 
 | target | requirement | measured |
 |---|---|---|
-| equivalence with the B1 RTL | proved | passes |
+| equivalence with the B1 RTL | proved | equiv passes every point against the synthesis of the patched RTL; rtl as in Open |
 | cells added, removed, moved, resized | none | 0, 0, 0, 0 (44 nets routed again, 63 counted with the tie nets) |
-| placement, base layers, pins, outline | as the base | 0 changes each |
+| placement, base layers, pins, outline, clock tree | as the base | 0 changes each |
 | layers through M1 | as the base | 0 changes (layer/M1); XOR through M1: 19 layers equal |
-| V1 places | as the base | 305,867 in both, 0 added, 0 dropped |
-| setup and hold | slack at least 0 | +30.3 ps, +4.6 ps |
-| static IR drop | at most 3% per rail | 2.28% (worst rail) |
-| DRC | no class beyond a stock block's | passes |
-| routing rules | no violation | passes (0 violations) |
-| LVS | clean | passes |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, lock and record included |
+| V1 places | as the base | 313,379 in both, 0 added, 0 dropped |
+| setup and hold | slack at least 0 | +23.9 ps, +4.6 ps |
+| static IR drop | at most 3% per rail | 2.26% (worst rail) |
+| DRC, routing, LVS | clean | pass (0 router violations) |
+| four-state after reset | no control output unknown | fails as the base's (`make b1-four-state`) |
+| sign-off | SIGNOFF PASS | @B1_ROW@ |
 
 ## Eight-channel derivative
 
@@ -185,15 +199,18 @@ with its own macro count (14), detailed route thread count and B1 netlist
 signoff/lopperblade_l8.toml with the locked signoff/lopperblade_l8.limits.toml;
 the outline goal joins the limits once the outline is frozen.
 
-Status: the derivative has no layout of the current RTL past global route.
-Run L8-2 (runs/l8-2.rst, commit ebe9899) takes the RTL with the fixes of P1 to
-P5 to global route in the outline held at 754 rows: 111,888 cells in the
-synthesis log, setup +0.4 ps and hold +9.6 ps (ff) at global route, 0
-overflow. Its detailed route, ECO, final database and sign-off were not run,
-because the router's 41 GB did not fit beside run 18. The function sign-off
-below (`make l8-function`) was run at 164464b, before the fixes; the bench of
-the fixed RTL, with the runs of P1 to P4, passes at eight channels in
-`make ci`'s derivative bench.
+Status: the derivative has no layout of the current RTL past global route,
+and no sign-off verdict on it. Run L8-2 (runs/l8-2.rst, commit ebe9899) takes
+the RTL with the fixes of P1 to P5 to global route in the outline held at 754
+rows: 111,888 cells in the synthesis log, setup +0.4 ps and hold +9.6 ps (ff)
+at global route, 0 overflow. Its detailed route needs about 41 GB and so runs
+alone on this 47 GB machine; a trial at 6 threads held 24.8 GB at 12% of the
+first iteration, so fewer threads do not let it share the machine
+(runs/l8-2.rst), and run 18's four sign-off runs of the base and B1 (about 20
+GB each) took the machine in this period. The route is pinned at 10 threads
+(derivative/l8.mk). The function sign-off of the fixed RTL at eight channels
+passes (`make l8-function` at 8628820: bench 16 of 16, coverage 100%,
+mutants 30 of 30 and 19 of 20, runs/function-l8.rst).
 
 Run L8-1 (runs/l8-1.rst) is the first full pass, of the RTL before the fixes,
 from the checkout at commits 71cd4ae to 2c55846, to GDS with the
@@ -224,10 +241,10 @@ Closed:
   (runs/l8-1.rst).
 * Specification at eight channels (doc/specification.rst, Eight-channel
   derivative), cases in tests/cases_l8 from the model's generator, the base's
-  testbench unchanged: `make l8-function` passes lock, design, bench 16 of
-  16, coverage and mutants (30 of 30, 19 of 20 with survivor 102 proved
-  equivalent at eight channels), `FIGURE frame_cycles 512`, `FIGURE
-  latency_cycles 241` (runs/function-l8.rst).
+  testbench unchanged: `make l8-function` on the fixed RTL (8628820) passes
+  lock, design, bench 16 of 16, coverage and mutants (30 of 30, 19 of 20
+  with survivor 104 proved equivalent at eight channels), frame period 512
+  and latency 241 cycles (runs/function-l8.rst).
 * Outline derived by the base's method (doc/physical.rst, Eight-channel
   derivative): 108,612 cells at synthesis, die 330.048 x 206.280 um
   (68,082 um2, 754 rows), six pin channels of 20.78 um sized from the macro
@@ -247,7 +264,9 @@ Open:
 * The current RTL (fixes of P1 to P5) is laid out only to global route (run
   L8-2). Detailed route, the ECO, the final database, `make l8-signoff` and
   the project's checks on it were not run, so the derivative has no sign-off
-  verdict on the current RTL. The items below are of run L8-1.
+  verdict on the current RTL. The four-state check on its final netlist
+  was not run; its scan chains are stitched by the same flow as the base's,
+  whose chain ends fail that check. The items below are of run L8-1.
 * Clock tree: the tree-stage skew is 64.7 ps at ss against the aim of 55 ps
   (insertion 321.3 ps, aim 320), set by three macros fed from a last-level
   node; within the 80 ps limit, with about 12 ps to add in routing
@@ -294,7 +313,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: the model's self-test, the accept flag proof (`tests/formal/run.sh`), `signoff run --only lock,design,bench,coverage,mutants`, the derivative's lock, design and bench, the flows of both configurations through global placement side by side, `signoff run --early` on each placed database, and each floorplan and scan check |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stages into `build/lopperblade/`; `eco` plans slew and hold edits from extracted timing, draws the grid again, and routes only the changed nets; `final` first draws the spare stubs (`flow/stub_flow.sh prewire`) |
-| `make signoff` | every stage to GDS, then three branches side by side: the base's `signoff run`; the project's clock, scan, four-state and floorplan checks with the base's views and their read-back; and B1 (the spare-cell edit on the base's final database, its `signoff run`, four-state check, XOR through M1 against the base, and its views with their read-back); fails if any branch failed (`SIGNOFF_JOBS` checks at a time in each `signoff run`) |
+| `make signoff` | every stage to GDS, then three branches side by side: the base's `signoff run`; the project's clock, scan, four-state and floorplan checks with the base's views and their read-back; and B1 (the spare-cell edit on the base's final database, its `signoff run`, four-state check, XOR through M1 against the base, and its views with their read-back); fails if any branch failed (`SIGNOFF_JOBS` checks at a time in each `signoff run`); give `SIGNOFF_ARGS=--release` for the release bars, after a `signoff run CONFIG --record` of its own has written runs/signoff.csv |
 | `make clock-check scan-shift four-state` | the project's clock tree, scan shift and four-state checks, the last two on the final netlist |
 | `make four-state-rtl` | the four-state harness on the RTL, a quick check before layout |
 | `make views` | the hand-off views: abstract LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC by mode written resolved |
