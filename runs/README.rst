@@ -239,18 +239,28 @@ where a global route finished, else the placer's routability estimate.
      - 31,087 with the macros
      - route-17.rst
    * - run 18
-     - ebe9899 (synthesis kept from 9a77877, same RTL)
-     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows; detailed route with 0 violations; the ECO route failed with 1 router violation
-     - +0.9 at global route
+     - ebe9899 to detailed route (synthesis kept from 9a77877, same RTL); 8628820 from the ECO route on
+     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows, to GDS and sign-off; @RUN18_VERDICT@; four-state fails on scan_out
+     - +23.9 (sign-off)
      - 0
-     - +10.0 at global route (ff)
+     - +4.6 (sign-off)
      - 0
-     - router: 0
-     - 14,041.8 at synthesis; 31,564 with the macros at global route
+     - router: 0 in both; deck: 0 beyond stock classes in both; IR 2.16% / 2.26%
+     - 16,259.3; 31,352 with the macros
      - route-18.rst
    * - function L8
      - 164464b
      - the eight-channel derivative's lock, design, bench, coverage and mutants (make l8-function)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function-l8.rst
+   * - function L8, fixed RTL
+     - 8628820
+     - the derivative's lock, design, bench 16 of 16, coverage 100% and mutants 30/30, 19/20 on the RTL with the fixes of P1 to P5
      -
      -
      -
