@@ -240,7 +240,7 @@ where a global route finished, else the placer's routability estimate.
      - route-17.rst
    * - run 18
      - ebe9899 to detailed route (synthesis kept from 9a77877, same RTL); 8628820 from the ECO route on
-     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows, to GDS and sign-off; @RUN18_VERDICT@; four-state fails on scan_out
+     - the base and B1 with the fixes of P1 to P5, outline frozen at 707 rows, to GDS and sign-off; base SIGNOFF PASS (29) and B1 SIGNOFF PASS (30) with the release bars; four-state fails on scan_out
      - +23.9 (sign-off)
      - 0
      - +4.6 (sign-off)

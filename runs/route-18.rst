@@ -293,3 +293,33 @@ registers that synthesis merged or recoded is ``[[retimed]]``: commit 63c5a09
 lists them in signoff/lopperblade_b1.toml with that reason, so what they
 feed rests on the check's 64 random runs of 20,000 cycles. B1's release
 run below judges it so.
+
+Sign-off: release runs
+----------------------
+
+After the record runs' figures were committed (runs/signoff.csv, commits
+c496339 and 63c5a09), each revision was signed off again with the release
+bars in a fresh clone of the checkout whose ``build/`` links to the same
+cache folder (the databases above, nothing rebuilt):
+
+* base, ``signoff run signoff/lopperblade.toml -D build=build -j 5 --release
+  --out build/signoff/full_release`` at commit 7dc9319, 04:44 to 06:07::
+
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS lopperblade: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* B1, ``signoff run signoff/lopperblade_b1.toml -D build=build -j 5
+  --release --out build/signoff/b1_release`` at commit 63c5a09, 05:05 to
+  06:46::
+
+      PASS  rtl          7 of 7 items passed, 5114 s
+              note: not a full proof: 356 of 57417 compare points rest on 20000 random cycles (g_lag[0].u_lag.product_low[0][10], ...)
+      PASS  record       17 of 17 items passed, 0 s
+      SIGNOFF PASS lopperblade-b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  B1's rtl check: registers 18,378 of 18,734 proved, macros 1,539 of 1,539,
+  outputs 66 of 66, random 0 differences in 64 runs of 20,000 cycles.
+
+The figures of both release runs equal those of the record runs above. The
+project's four-state check fails on both final netlists (above), so
+``make signoff`` as a whole fails; no release is declared on run 18.

@@ -10,7 +10,7 @@ SRAM macros at the chosen six lag channels. The ASIC places four copies. An
 eight-channel derivative, `lopperblade-l8`, restores the planned lag range
 with the 14 macros of the requirements (below).
 
-![run 16, routed (run 17's routed database is the same): signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-16.png)
+![run 18, routed base: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-18.png)
 
 ## Status
 
@@ -22,8 +22,16 @@ clone: the stages to detailed route at commit ebe9899 (outline frozen at
 widens a route that leaves a violation. Every figure below is run 18's
 unless the row says otherwise.
 
-* Base `lopperblade`: @BASE_VERDICT@
-* B1 `lopperblade-b1`: @B1_VERDICT@
+* Base `lopperblade`: `SIGNOFF PASS lopperblade: 29 passed` with the release
+  bars (`signoff run --release` at commit 7dc9319: lock, and record against
+  the figures that run 18's own `--record` run wrote, 17 of 17).
+* B1 `lopperblade-b1`: `SIGNOFF PASS lopperblade-b1: 30 passed` with the
+  release bars (`signoff run --release` at commit 63c5a09, record 17 of 17),
+  on spare cells only (0 cells added, removed, moved or resized) and with
+  its XOR through M1 clean against run 18's base. Its rtl check proves 18,378
+  of 18,734 registers and rests 356 of 57,417 compare points on 64 random
+  runs (0 differences), after 57 registers were listed under `[[retimed]]`
+  (Open).
 * The project's four-state check (`make four-state`, `make b1-four-state`)
   fails on both final netlists: six `scan_out` bits stay unknown after reset
   in functional mode, each the last flop of its scan chain, a data register
@@ -120,10 +128,13 @@ Open:
   chains end where the scan stitch of the placed design put them; a reset
   flop at each chain's end needs a new layout. The RTL and the synthesized
   netlist tie ``scan_out`` low, so `make four-state-rtl` cannot see it.
-* B1's rtl check pairs 57 registers of the patched RTL (those that the
-  base's synthesis merged or recoded) only through its random runs, listed
-  under ``[[retimed]]`` in signoff/lopperblade_b1.toml; the base's rtl check
-  proves the same registers. Why the pairing differs was not found.
+* B1's rtl check found no partner for 57 registers of the patched RTL
+  (registers that the base's synthesis merged or recoded) and failed in the
+  record run; they are listed under ``[[retimed]]`` in
+  signoff/lopperblade_b1.toml, so 356 of 57,417 compare points rest on the
+  random runs (the base's check: 55). The base's rtl check pairs the same
+  registers against the base's RTL; why B1's does not was not found
+  (runs/route-18.rst).
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
@@ -170,7 +181,7 @@ make named in the row.
 | four-state after reset | no control output unknown | fails: six `scan_out` bits unknown (res_valid, res_last known; status and ID replies exact) | `make four-state` |
 | power | (reported) | 100.2 mW | sign-off |
 | cells | about 52,000 (plan estimate) | 101,675 at synthesis, corrected in doc/physical.rst | sign-off |
-| sign-off | SIGNOFF PASS | @BASE_ROW@ | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed, lock and record included | release run at 7dc9319 |
 
 B1 (run 18's B1 edit on run 18's base final database):
 
@@ -185,7 +196,7 @@ B1 (run 18's B1 edit on run 18's base final database):
 | static IR drop | at most 3% per rail | 2.26% (worst rail) |
 | DRC, routing, LVS | clean | pass (0 router violations) |
 | four-state after reset | no control output unknown | fails as the base's (`make b1-four-state`) |
-| sign-off | SIGNOFF PASS | @B1_ROW@ |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, lock and record included (release run at 63c5a09) |
 
 ## Eight-channel derivative
 
