@@ -320,6 +320,7 @@ cache folder (the databases above, nothing rebuilt):
   B1's rtl check: registers 18,378 of 18,734 proved, macros 1,539 of 1,539,
   outputs 66 of 66, random 0 differences in 64 runs of 20,000 cycles.
 
-The figures of both release runs equal those of the record runs above. The
+The figures of both release runs equal those of the record runs above (all
+but the RTL simulation time, report.json compared). The
 project's four-state check fails on both final netlists (above), so
 ``make signoff`` as a whole fails; no release is declared on run 18.
