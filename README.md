@@ -16,10 +16,11 @@ with the 14 macros of the requirements (below).
 
 Run 18 (runs/route-18.rst) is the layout of the current RTL, with the fixes
 of findings P1 to P5 (doc/design_review.rst, Findings at the ports), for the
-base and B1. Its databases were built by one `make signoff THREADS=8` in a
-clone: the stages to detailed route at commit ebe9899 (outline frozen at
-707 rows), the rest from the ECO route on at commit 8628820, whose ECO route
-widens a route that leaves a violation. Every figure below is run 18's
+base and B1. Its databases were built by `make signoff THREADS=8` in one
+clone and build folder, in two invocations: the stages to detailed route at
+commit ebe9899 (outline frozen at 707 rows), then from the ECO route on at
+commit 8628820, whose ECO route widens a route that leaves a violation. The
+sign-off runs were started by hand (runs/route-18.rst). Every figure below is run 18's
 unless the row says otherwise.
 
 * Base `lopperblade`: `SIGNOFF PASS lopperblade: 29 passed` with the release
@@ -35,8 +36,8 @@ unless the row says otherwise.
 * The project's four-state check (`make four-state`, `make b1-four-state`)
   fails on both final netlists: six `scan_out` bits stay unknown after reset
   in functional mode, each the last flop of its scan chain, a data register
-  without reset. It is listed in signoff/pending, and `make signoff` fails on
-  it (Open, below). Every other project check passes on the final databases.
+  without reset. It is listed in signoff/pending, and the checks branch of
+  `make signoff` fails on it (Open, below). Every other project check passes on the final databases.
 * No release is declared on run 18 while the four-state check fails.
   Release 1.0 (commit 0f550a3, run 17) no longer stands: its RTL has the
   faults P1 to P4, two of which lose data, and its databases and views are
@@ -217,8 +218,9 @@ rows: 111,888 cells in the synthesis log, setup +0.4 ps and hold +9.6 ps (ff)
 at global route, 0 overflow. Its detailed route needs about 41 GB and so runs
 alone on this 47 GB machine; a trial at 6 threads held 24.8 GB at 12% of the
 first iteration, so fewer threads do not let it share the machine
-(runs/l8-2.rst), and run 18's four sign-off runs of the base and B1 (about 20
-GB each) took the machine in this period. The route is pinned at 10 threads
+(runs/l8-2.rst), and run 18's four sign-off runs of the base and B1, two at a
+time, held up to 39 to 42.5 GB of the machine in use (sampled every 30 s)
+until 06:46 on 29 December. The route is pinned at 10 threads
 (derivative/l8.mk). The function sign-off of the fixed RTL at eight channels
 passes (`make l8-function` at 8628820: bench 16 of 16, coverage 100%,
 mutants 30 of 30 and 19 of 20, runs/function-l8.rst).
