@@ -325,7 +325,9 @@ patch, each signoff run into its own folder under ``build/s9_b1/``.
    * - ``make b1-four-state``
      - (prints only)
      - PASS, ``res_valid``, ``res_last`` and ``scan_out`` known after reset,
-       the status packet and the identity reply word for word
+       the status packet and the identity reply word for word. The target
+       then ran the harness on the patched RTL; it now runs on B1's final
+       netlist, where ``scan_out`` fails (design review, P6)
    * - ``signoff run signoff/lopperblade.toml --only bench -j 3``
      - ``base_bench2``
      - the base bench on the base RTL at commit 78a4558, 16 of 16 items,

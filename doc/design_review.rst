@@ -319,7 +319,8 @@ Findings at the ports
 
 P1 to P4 were found by driving the released base, B1 and the derivative at
 their ports after layout. Two of them lose data. P5 was found when the
-four-state reset check was moved to the final netlist. R is the cycle in
+four-state reset check was moved to the final netlist, and P6 when it first
+ran on a final netlist (run 18). R is the cycle in
 which the resampler samples ``accept_request`` (R + 26 from the frame's
 decision point, specification, Frame timing).
 
@@ -379,7 +380,19 @@ decision point, specification, Frame timing).
      - minor
      - The clear is a module of its own, which synthesis keeps as the last
        gate before the flops.
-     - ``make four-state`` on the final netlist.
+     - ``make four-state`` on the final netlist: ``res_valid`` and
+       ``res_last`` known on run 18's final netlists of the base and B1.
+   * - P6
+     - In functional mode ``scan_out[i]`` shows the last flop of chain i. On
+       run 18's final netlists six chains end on a data register without
+       reset, so ``scan_out`` bits 0, 2 to 5 and 7 stay unknown after reset.
+       The RTL and the synthesized netlist tie ``scan_out`` low, so only the
+       netlist check shows it.
+     - minor
+     - Not fixed: a reset flop at each chain's end (or a gate on
+       ``scan_en``) needs a new layout. Listed in signoff/pending and in the
+       integration note.
+     - ``make four-state`` and ``make b1-four-state`` fail on it.
 
 Each serious finding's run is to be shown failing once with the fix taken out
 of a copy of the design. The change made to the copy and the runs that failed

@@ -327,7 +327,8 @@ sign-off):
   68,082.3 um2, 11 north-row macros, 8 chains, 140 spare clusters with
   2,800 cells, 2.53% of 110,613 instances, SLVT 1.3%).
 * ``make l8-four-state``: PASS, res_valid, res_last and scan_out known after
-  reset.
+  reset. The target then simulated the patched RTL, not this run's final
+  netlist, so it is no check of the delivered netlist.
 * ``make l8-clock-check`` (extracted parasitics, one session per mode and
   corner):
 
