@@ -119,8 +119,9 @@ Closed:
   databases; B1's XOR through M1 passes.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
-  c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s and ebe9899 in 32 min 6 s,
-  all at THREADS=4 beside other runs (the last beside two layout runs).
+  c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
+  357d3d2 in about 26 min, all at THREADS=4 beside other runs (the last two
+  beside layout or sign-off runs).
 
 Open:
 
