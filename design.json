@@ -34,6 +34,7 @@
     "rtl/status_counters.sv",
     "rtl/readout_sequencer.sv",
     "rtl/packet_former.sv",
+    "rtl/pointer_clear.sv",
     "rtl/result_fifo.sv",
     "rtl/output_stream.sv",
     "rtl/packet_unit.sv",

@@ -34,6 +34,7 @@
     "build/b1/src/rtl/status_counters.sv",
     "build/b1/src/rtl/readout_sequencer.sv",
     "build/b1/src/rtl/packet_former.sv",
+    "build/b1/src/rtl/pointer_clear.sv",
     "build/b1/src/rtl/result_fifo.sv",
     "build/b1/src/rtl/output_stream.sv",
     "build/b1/src/rtl/packet_unit.sv",

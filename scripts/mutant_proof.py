@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TEMPLATE = os.path.join(ROOT, "scripts/mutant_proof.sby")
 CLOCK_GATE_MODEL = "tests/units/packet/ICGx2_ASAP7_75t_R.sv"
 PACKET_FILES = ["sync_2ff", "clock_gate", "config_parser", "register_file", "run_control", "status_counters",
-                "readout_sequencer", "packet_former", "result_fifo", "output_stream", "packet_unit"]
+                "readout_sequencer", "packet_former", "pointer_clear", "result_fifo", "output_stream", "packet_unit"]
 RESET_FILES = ["reset_sync", "reset_tree"]
 
 # parameters of u_packet in the top, with LAG_CHANNELS from --lag-channels
