@@ -597,9 +597,10 @@ reset. ``res_valid`` falls within three fabric cycles of
        sends one abort word. After the release the clear pass of 256 cycles
        zeroes every accumulator, sum and history word. The core reset ends
        four core cycles after ``rst_core_n`` rises, when its synchronizer and
-       retiming flops release. A word sampled at the fourth rising edge of
-       ``clk_core`` after ``rst_core_n`` rises, or later, is taken. One
-       sampled earlier is ignored.
+       retiming flops release. A word sampled at the fifth rising edge of
+       ``clk_core`` after ``rst_core_n`` rises, or later, is taken, or from
+       the sixth when ``rst_core_n`` rises within a setup time of a
+       ``clk_core`` edge. One sampled earlier is ignored.
    * - ``rst_fabric_n`` alone
      - The output stream and the result FIFO are reset on both sides, and
        ``res_valid`` stays 0 until the release. The FIFO contents and the packet
