@@ -147,7 +147,11 @@ foreach chain $chains {
 
 # STITCH
 # Each scan input keeps its port buffer, or gets one at its pin. SI then follows the previous
-# flop's QN, and the last QN drives the scan output through the buffer that held it low, or a new one.
+# flop's QN. Each chain ends on a flop of its own beside the scan output, its D tied low and its
+# clock the root of the chain's clock, upstream of every clock gate. In functional mode scan_en
+# holds every flop on D, so the scan output is known from the first clock edge whether or not
+# the last register of the design's own has a reset. Its QN drives the scan output through the
+# buffer that held it low, or a new one.
 proc place_near_pin {inst bterm} {
   global block
   set box [$bterm getBBox]
@@ -158,7 +162,24 @@ proc place_near_pin {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
+# The net behind a port and its port buffers.
+proc port_root {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
 set buffer [find_master BUFx2_ASAP7_75t_L]
+set end_flop_master [find_master SDFHx1_ASAP7_75t_L]
+set end_tie_master [find_master TIELOx1_ASAP7_75t_L]
+set scan_enable [port_root scan_en]
 set chain_file [open $::env(RESULTS)/scan_chains.tsv w]
 puts $chain_file "chain\tposition\tclock\tinstance"
 for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
@@ -199,6 +220,20 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
   }
 
   set output_port [$block findBTerm scan_out\[$chain\]]
+  set end_flop [odb::dbInst_create $block $end_flop_master scan_end_$chain]
+  set end_tie [odb::dbInst_create $block $end_tie_master scan_end_tie_$chain]
+  set low [odb::dbNet_create $block scan_end_low_$chain]
+  [$end_tie findITerm L] connect $low
+  [$end_flop findITerm D] connect $low
+  [$end_flop findITerm SE] connect $scan_enable
+  [$end_flop findITerm CLK] connect [port_root $clock]
+  [$end_flop findITerm SI] connect $previous
+  set previous [odb::dbNet_create $block scan_end_qn_$chain]
+  [$end_flop findITerm QN] connect $previous
+  place_near_pin $end_flop $output_port
+  place_near_pin $end_tie $output_port
+  puts $chain_file "$chain\t$position\t$clock\t[$end_flop getName]"
+
   set held [$output_port getNet]
   set output_buffer [driver_of $held]
   if {$output_buffer ne {} && [string match BUF* [[$output_buffer getMaster] getName]]} {
@@ -223,7 +258,7 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
     }
   }
 
-  utl::info FLW 45 "Scan chain $chain on $clock: [llength $entries] flops"
+  utl::info FLW 45 "Scan chain $chain on $clock: [llength $entries] flops and its end flop"
 }
 close $chain_file
 utl::info FLW 46 "Scan chains: [llength [dict get $flops clk_core]] core and [llength $fabric_flops] fabric flops, [dict size $first_stages] synchronizer first stages kept off the chain ends"
