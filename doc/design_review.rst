@@ -389,10 +389,15 @@ decision point, specification, Frame timing).
        The RTL and the synthesized netlist tie ``scan_out`` low, so only the
        netlist check shows it.
      - minor
-     - Not fixed: a reset flop at each chain's end (or a gate on
-       ``scan_en``) needs a new layout. Listed in signoff/pending and in the
-       integration note.
-     - ``make four-state`` and ``make b1-four-state`` fail on it.
+     - The scan stitch ends each chain on a flop of its own, D tied low and
+       clocked from the root of the chain's clock (flow/scan_stitch.tcl), so
+       a new layout is needed. Run 18's layouts predate it; listed in
+       signoff/pending until the base and B1 are laid out again.
+     - ``make four-state`` and ``make b1-four-state`` fail on run 18's
+       final netlists. With the end flops the check passes on the
+       global-route netlists of the base (run 19) and of the derivative (run
+       L8-3), written from their databases for the check
+       (runs/l8-3.rst).
 
 Each serious finding's run is to be shown failing once with the fix taken out
 of a copy of the design. The change made to the copy and the runs that failed

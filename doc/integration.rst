@@ -208,12 +208,11 @@ Eight chains of 18,745 flops in all (run 18) run from ``scan_in[i]`` to
 ``make scan-shift`` flushes every chain of the final netlist, and its
 chain file lists the flops of each chain in shift order.
 
-With ``scan_en`` at 0, each ``scan_out[i]`` shows the state of the last flop
-of its chain. In run 18 that flop is a data register without reset on six
-chains (all but 1 and 6, which end on spare flops with a tied input), so
-those six pins are unknown after reset until their flop is first written, and the project's four-state check fails on them (README, Open). A
-top that needs a known level on these pins in functional mode must gate them
-with ``scan_en`` outside the block.
+With ``scan_en`` at 0, each ``scan_out[i]`` is driven by its chain's end
+flop, whose D is tied low, so the pin reads 1 from the first edge of the
+chain's clock. Run 18's layouts of the base and B1 were made before the end
+flops: on six of their chains the last flop is a data register without reset,
+and those pins are unknown after reset (README, Open).
 
 Power
 -----

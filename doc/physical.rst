@@ -473,8 +473,13 @@ Scan and spare cells
 There are eight scan chains, 0 to 6 on ``clk_core`` and 7 on ``clk_fabric``,
 so no chain mixes clocks. Flops are swapped to SDFHx* after the floorplan and
 stitched by location after global placement. SDFH has only a QN output, so
-chains invert. No chain ends on a synchronizer's first stage. The reset
-synchronizers use asynchronous-reset flops and stay off the chains.
+chains invert. Each chain ends on a flop of its own (``scan_end_i``) placed
+beside ``scan_out[i]``: an SDFHx1 whose D is tied low and whose clock is the
+root of the chain's clock, ahead of every clock gate. With ``scan_en`` at 0
+it loads 0 at every clock edge, so ``scan_out[i]`` is known in functional mode
+whatever the last register of the design holds, and no register of the
+design, a synchronizer's first stage least of all, drives a scan output. The
+reset synchronizers use asynchronous-reset flops and stay off the chains.
 
 The stitch's bands of placement do not follow the clock tree, so most shift
 paths would run from one leaf net of the tree to another, and the tree's skew
@@ -482,7 +487,7 @@ then falls on a path with no logic. The tree stage therefore reorders each
 chain by clock leaf before its hold repair (``flow/scan_reorder.tcl``). The
 flops of one leaf follow each other, the leaves follow each other by the mean
 old position of their flops, and each chain keeps its flops, its first scan
-input and its last flop. The stage writes the new order to
+input and its end flop. The stage writes the new order to
 ``$(RESULTS)/6_scan_chains.tsv``. On the head's tree this takes the leaf
 crossings from 11,892 to 1,326 and the tree stage's hold cells from 6,755 to
 1,897 (runs 10 and 13).

@@ -126,10 +126,18 @@ Closed:
 Open:
 
 * Four-state check on the final netlists: fails on ``scan_out`` bits 0, 2
-  to 5 and 7 for the base and B1 (runs/route-18.rst, signoff/pending). The
-  chains end where the scan stitch of the placed design put them; a reset
-  flop at each chain's end needs a new layout. The RTL and the synthesized
-  netlist tie ``scan_out`` low, so `make four-state-rtl` cannot see it.
+  to 5 and 7 for run 18's base and B1 (runs/route-18.rst, signoff/pending),
+  whose chains end on data registers without reset. The scan stitch now ends
+  each chain on a flop of its own with D tied low (commit 5297ec9); the check
+  passes with it on the global-route netlists of the base and the derivative
+  (runs/l8-3.rst), but the base and B1 are not laid out again yet. The RTL
+  and the synthesized netlist tie ``scan_out`` low, so `make four-state-rtl`
+  cannot see it.
+* The head's base flow differs from run 18's: the scan stitch above, and
+  ``pointer_clear`` read from a file of its own, with which synthesis gives
+  101,687 cells against run 18's 101,675 (runs/l8-3.rst). Run 18's figures
+  come from the commits named in Status; the head rebuilds a new layout,
+  not run 18's.
 * B1's rtl check found no partner for 57 registers of the patched RTL
   (registers that the base's synthesis merged or recoded) and failed in the
   record run; they are listed under ``[[retimed]]`` in
