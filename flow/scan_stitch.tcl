@@ -147,7 +147,7 @@ foreach chain $chains {
 
 # STITCH
 # Each scan input keeps its port buffer, or gets one at its pin. SI then follows the previous
-# flop's QN. Each chain ends on a flop of its own beside the scan output, its D tied low and its
+# flop's QN. Each chain ends on a flop of its own beside its last flop, its D tied low and its
 # clock the root of the chain's clock, upstream of every clock gate. In functional mode scan_en
 # holds every flop on D, so the scan output is known from the first clock edge whether or not
 # the last register of the design's own has a reset. Its QN drives the scan output through the
@@ -159,6 +159,14 @@ proc place_near_pin {inst bterm} {
   set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$box xMin]))}]
   set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$box yMin]))}]
   $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# An end flop and its tie start on the chain's last flop, and detailed placement moves them
+# beside it, so that the end flop's clock pin lies among its chain's. The fabric chain's
+# flops lie by the east edge, far from the scan pins at mid-south.
+proc place_beside {inst other} {
+  $inst setLocation {*}[$other getLocation]
   $inst setPlacementStatus PLACED
 }
 
@@ -230,8 +238,9 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
   [$end_flop findITerm SI] connect $previous
   set previous [odb::dbNet_create $block scan_end_qn_$chain]
   [$end_flop findITerm QN] connect $previous
-  place_near_pin $end_flop $output_port
-  place_near_pin $end_tie $output_port
+  set last_flop [lindex $entries end 0]
+  place_beside $end_flop $last_flop
+  place_beside $end_tie $last_flop
   puts $chain_file "$chain\t$position\t$clock\t[$end_flop getName]"
 
   set held [$output_port getNet]

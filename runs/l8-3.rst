@@ -102,4 +102,111 @@ Detailed route
 --------------
 
 Started at 16:15 at 10 threads, alone on the machine, with
-``scripts/route_memory.py`` sampling its memory.
+``scripts/route_memory.py`` sampling its memory; 8_route.odb at 17:10. From
+the router's log::
+
+    [INFO DRT-0199]   Number of violations = 28115.     (first iteration)
+    [INFO DRT-0199]   Number of violations = 3364.
+    [INFO DRT-0199]   Number of violations = 1941.
+    [INFO DRT-0199]   Number of violations = 67.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.         (seventh iteration)
+    [INFO DRT-0267] cpu time = 07:17:00, elapsed time = 00:48:39, memory = 39740.25 (MB), peak = 43444.99 (MB)
+
+Pin access took 5 min 15 s before it. The memory sampler's table
+(reports/route_memory.tsv) gives a peak resident set (VmHWM) of 42.43 GB and
+at least 5.00 GB of the machine available, in the third iteration. Run
+L8-1's route took 2 h 29 min at 8 threads; this one took 55 min at 10, with
+its first iteration in 15 min 49 s.
+
+ECO, prewire and final stage
+----------------------------
+
+``make l8-gds THREADS=8`` from 18:24 ran the rest of the flow from make's
+stamps (the route had ended at 17:10; the hour between was not used):
+
+* Routed timing with extracted parasitics (flow/eco_plan.tcl): setup +40.9 ps
+  and hold +3.2 ps before the ECO. The plan takes 1 slew buffer (the SI pin
+  of ``u_packet.u_fifo.g_entry[6].stored[10]`` at 335.6 ps against 320) and
+  4 hold cells in one round, leaving 0 endpoints under 4 ps.
+* ECO edit: 5 cells added, 0 resized or moved, 10 nets to route. The ECO
+  route: 0 violations in 71 s, 113,079 held nets compared and 0 differing,
+  and the V1 guard found nothing to route again.
+* Prewire from the derivative's own B1 netlist: the stepping takes clusters
+  67, 73 and 91; stubs on 2,361 of 2,380 free spare outputs (0 of the
+  stepping's spares without one) and on 97 of the 99 tie pins of those
+  clusters (12 of them M2 ports, 2 without a stub); the stub route 0
+  violations. 8_prewired.odb at 18:45.
+* Final database at 18:50 and GDS at 18:55. The final stage's report
+  (reports/final_summary.txt, extracted parasitics), clk_core: setup +40.9 /
+  +272.6 / +293.1 ps at ss / tt / ff; hold +13.2 / +13.3 / +4.5 ps. The worst
+  setup path is the readout tail's word count, from
+  ``u_packet.u_fifo.level[2]`` to ``u_packet.u_readout.words_behind[2]``;
+  the worst hold path at ff runs from a spare flop's QN to
+  ``u_packet.u_fifo.g_entry[21].stored[19]`` (+4.5 ps).
+
+The routed picture is runs/l8-3-routed.png.
+
+Project checks
+--------------
+
+Run by hand from 19:03 on the final database, beside the sign-off run, with
+``make l8-four-state``, ``make l8-scan-shift``, ``make l8-clock-check`` and
+``scripts/check_floorplan.py ... --macros 14 --die 330.048 206.280`` (the
+checks that ``make l8-signoff`` runs after its sign-off run)::
+
+    PASS four-state: res_valid, res_last and scan_out known after reset in build/lopperblade_l8/9_final.v (64.0 s, 42.2 s of it simulating)
+    SCAN SHIFT PASS: 8 chains of lopperblade, 20317 flops, 20977 bits out, 8 state snapshots per clock (172 s, 9 s of it to parse and compile)
+
+The four-state check, which run 18's final netlists fail on six ``scan_out``
+bits, passes on this delivered netlist: every ``scan_out`` bit is known
+after both resets.
+
+Clock check, mode func (shift gives the same figures)::
+
+    clock clk_core func ss: insertion max 285.9 mean 270.1 min 219.6 ps, skew 66.4 ps
+    clock clk_fabric func ss: insertion max 175.8 mean 138.3 min 133.6 ps, skew 42.2 ps, worst slew 125.1 ps at scan_end_7/CLK
+    clock clk_core func tt: insertion max 235.3 mean 215.4 min 175.5 ps, skew 59.8 ps
+    clock clk_fabric func tt: insertion max 151.0 mean 114.2 min 109.9 ps, skew 41.1 ps, worst slew 123.0 ps at scan_end_7/CLK
+    clock clk_core func ff: insertion max 211.3 mean 187.5 min 152.7 ps, skew 58.6 ps
+    clock clk_fabric func ff: insertion max 138.9 mean 102.3 min 98.1 ps, skew 40.8 ps, worst slew 122.6 ps at scan_end_7/CLK
+
+Both clocks are within the 350 ps insertion and 80 ps skew limits. The fabric
+clock's skew is 42.2 ps against run L8-1's 7.6 ps: the fabric chain's end
+flop stands at ``scan_out[7]`` by the south pins, far from the fabric's
+registers by the east edge, and its clock pin is the tree's worst slew. The
+stitch at the head therefore places each end flop beside its chain's last
+flop instead (see Outcome).
+
+Outcome: end flops beside their chain
+-------------------------------------
+
+At 19:20 the stitch was changed to start each end flop and its tie on the
+chain's last flop, for detailed placement to set them beside it, and the
+base was taken again through the tree stage in run 19's build folder (the
+stamps redo global placement on). From the tree stage's reports, ss unless
+stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, tree stage
+     - end flops at the scan pins (5297ec9)
+     - end flops beside the last flop
+   * - clk_fabric setup skew at ss / tt / ff (uncertainty and CRPR included)
+     - 63.2 / 60.8 / 59.8 ps
+     - 54.1 / 52.1 / 51.4 ps
+   * - clk_fabric latest register
+     - 184.9 ps (u_reset.fabric_retime_fabric[0])
+     - 171.0 ps (u_packet.u_stream.skid_valid)
+   * - setup slack clk_core, clk_fabric
+     - +1.6, +42.9 ps
+     - +5.2, +44.7 ps
+   * - hold cells at the tree
+     - 1,714
+     - 1,695
+
+The floorplan check passes 9 of 9 on that placement. Run L8-3's database was
+made with the end flops at the scan pins and rebuilds at commit 5297ec9; the
+head's stitch has not been taken through a detailed route.
