@@ -474,7 +474,7 @@ There are eight scan chains, 0 to 6 on ``clk_core`` and 7 on ``clk_fabric``,
 so no chain mixes clocks. Flops are swapped to SDFHx* after the floorplan and
 stitched by location after global placement. SDFH has only a QN output, so
 chains invert. Each chain ends on a flop of its own (``scan_end_i``) placed
-beside ``scan_out[i]``: an SDFHx1 whose D is tied low and whose clock is the
+beside the chain's last flop: an SDFHx1 whose D is tied low and whose clock is the
 root of the chain's clock, ahead of every clock gate. With ``scan_en`` at 0
 it loads 0 at every clock edge, so ``scan_out[i]`` is known in functional mode
 whatever the last register of the design holds, and no register of the

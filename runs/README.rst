@@ -288,6 +288,26 @@ where a global route finished, else the placer's routability estimate.
      - not run
      - 15,376.0 at synthesis; 35,933 with the macros at global route
      - l8-2.rst
+   * - run L8-3
+     - 79914af to the grid, 5297ec9 from global placement on
+     - the derivative with the fixes of P1 to P5 and the chain end flops, from an empty build folder to GDS and sign-off; four-state passes on the final netlist; sign-off: L8_3_VERDICT
+     - +40.9 (final stage, ss)
+     - 0
+     - +4.5 (final stage, ff)
+     - 0
+     - router: 0; L8_3_DRC
+     - 15,376.0 at synthesis
+     - l8-3.rst
+   * - run 19, to global route
+     - 5297ec9
+     - the base with the chain end flops beside run L8-3, to global route; four-state passes on the global-route netlist
+     - +0.7 at global route
+     -
+     - +10.0 at global route (ff)
+     - 0
+     - not run
+     -
+     - l8-3.rst
    * - scan reorder trial
      - 26cb559
      - run 10's tree stage, hold repair again with the chains by clock leaf

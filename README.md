@@ -220,41 +220,30 @@ with its own macro count (14), detailed route thread count and B1 netlist
 signoff/lopperblade_l8.toml with the locked signoff/lopperblade_l8.limits.toml;
 the outline goal joins the limits once the outline is frozen.
 
-Status: the derivative has no layout of the current RTL past global route,
-and no sign-off verdict on it. Run L8-2 (runs/l8-2.rst, commit ebe9899) takes
-the RTL with the fixes of P1 to P5 to global route in the outline held at 754
-rows: 111,888 cells in the synthesis log, setup +0.4 ps and hold +9.6 ps (ff)
-at global route, 0 overflow. Its detailed route needs about 41 GB and so runs
-alone on this 47 GB machine; a trial at 6 threads held 24.8 GB at 12% of the
-first iteration, so fewer threads do not let it share the machine
-(runs/l8-2.rst), and run 18's four sign-off runs of the base and B1, two at a
-time, held up to 39 to 42.5 GB of the machine in use (sampled every 30 s)
-until 06:46 on 29 December. The route is pinned at 10 threads
-(derivative/l8.mk). The function sign-off of the fixed RTL at eight channels
-passes (`make l8-function` at 8628820: bench 16 of 16, coverage 100%,
-mutants 30 of 30 and 19 of 20, runs/function-l8.rst).
+Status: run L8-3 (runs/l8-3.rst) lays out the current RTL (fixes of P1 to P5)
+at eight channels with the scan chains' end flops, from an empty build folder
+in one clone: synthesis to the grid at commit 79914af, the rest at 5297ec9
+(the stitch is the only flow change between them), with `make l8-grt`,
+`make l8-route` and `make l8-gds` at `THREADS=8` and the route at its pinned
+10 threads. The sign-off run and the project checks were then started by
+hand on the final database, as `make l8-signoff` runs them. Every figure
+below is run L8-3's.
 
-Run L8-1 (runs/l8-1.rst) is the first full pass, of the RTL before the fixes,
-from the checkout at commits 71cd4ae to 2c55846, to GDS with the
-routed-database ECO and the prewire, then `make l8-signoff`. Its figures
-describe that RTL and do not stand for the current one:
-
-| target | requirement | measured (run L8-1) |
+| target | requirement | measured (run L8-3) |
 |---|---|---|
-| macros, cells | 14 macros | 14; 108,612 cells at synthesis, 110,613 instances on the final database |
-| outline | 1.6:1, 54% utilization | die 330.048 x 206.280 um (68,082 um2), 1.600:1, 53.6% |
-| detailed route | no violation | 0 (27,930 after the first iteration, 0 after the seventh); ECO route and prewire 0 |
-| router memory | at least 4 GB free on the 48 GB machine | peak 41.5 GB resident at 8 threads, at least 5.06 GB available; pinned at 8 |
-| setup | slack at least 0 | +49.2 / +201.8 / +238.1 ps at ss / tt / ff (final stage's extracted timing) |
-| hold at SS, TT, FF | slack at least 0 | +7.9 / +9.4 / +4.1 ps (final stage's extracted timing) |
-| hold cells | as few as the tree allows | 1,889 at the tree, 162 at global route, 5 in the ECO |
-| insertion delay | at most 350 ps | clk_core 285.3 / 234.9 / 210.9 ps at ss / tt / ff (extracted; tree stage 321.3 at ss) |
-| skew | at most 80 ps | clk_core 67.8 / 58.8 / 55.9 ps; clk_fabric 7.6 / 7.0 / 7.0 ps (tree stage 64.7 at ss, aim 55) |
-| scan | eight chains, shift passes | 8 chains, 20,322 flops; `make l8-scan-shift` passes |
-| project checks | pass | floorplan 10 of 10 (outline and macro count included), clock check, scan shift |
-| function | bench, coverage, mutants | bench 16 of 16, FIGURE frame_cycles 512, latency_cycles 241 |
-| static IR drop | at most 3% per rail | VDD 3.14% (miss, pending), VSS passes |
-| sign-off | SIGNOFF PASS | no verdict yet: by 03:12, 25 checks passed and ir failed on VDD; by 03:06, 24 checks passed (slack 42 of 42, corners, electrical, clocks, sdc, gatesim 24 of 24, rtl, equiv, DRC, LVS, grid, power); the drop, routing, macros, goals and record had not reported (runs/l8-1.rst, Sign-off) |
+| macros, cells | 14 macros | 14; 111,888 cells at synthesis, 113,773 instances on the final database |
+| outline | 1.6:1, 54% utilization | die 330.048 x 206.280 um (68,082 um2), 1.600:1, 54.1% |
+| detailed route | no violation | 0 (28,115 after the first iteration, 0 after the seventh, 55 min at 10 threads); ECO route and prewire 0 |
+| router memory | at least 4 GB free on the 48 GB machine | peak 42.43 GB resident, at least 5.00 GB available |
+| setup | slack at least 0 | +40.9 / +272.6 / +293.1 ps at ss / tt / ff (final stage's extracted timing) |
+| hold at SS, TT, FF | slack at least 0 | +13.2 / +13.3 / +4.5 ps (final stage's extracted timing) |
+| hold cells | as few as the tree allows | 1,890 at the tree, 171 at global route, 4 in the ECO (and 1 slew buffer) |
+| insertion delay | at most 350 ps | clk_core 285.9 / 235.3 / 211.3 ps at ss / tt / ff (extracted) |
+| skew | at most 80 ps | clk_core 66.4 / 59.8 / 58.6 ps; clk_fabric 42.2 / 41.1 / 40.8 ps |
+| scan | eight chains, shift passes | 8 chains, 20,317 flops with the end flops; `make l8-scan-shift` passes |
+| four-state after reset | no control output unknown | passes on the final netlist (`make l8-four-state`) |
+| project checks | pass | floorplan 10 of 10 (outline and macro count included), clock check, scan shift, four-state |
+| sign-off | SIGNOFF PASS | SIGNOFF_L8_VERDICT |
 
 Closed:
 
