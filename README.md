@@ -81,7 +81,8 @@ by run 18; none was set aside.
 RTL freeze: the RTL was frozen at commit 059b645. It changed after that only
 for findings P1 to P5 (commits 977bb66, c8c39f0, e75dc23 and ba303a1), each
 with a bench run or check that fails on the frozen RTL and passes on the
-fixed one (doc/design_review.rst).
+fixed one (doc/design_review.rst), and at dddba00, where ``pointer_clear``
+moved to rtl/pointer_clear.sv with no change of logic.
 
 Sign-off figures are recorded in runs/signoff.csv by a `signoff run
 --record` of their own (the command refuses `--record` with `--release`);
@@ -128,16 +129,18 @@ Open:
 * Four-state check on the final netlists: fails on ``scan_out`` bits 0, 2
   to 5 and 7 for run 18's base and B1 (runs/route-18.rst, signoff/pending),
   whose chains end on data registers without reset. The scan stitch now ends
-  each chain on a flop of its own with D tied low (commit 5297ec9); the check
-  passes with it on the global-route netlists of the base and the derivative
-  (runs/l8-3.rst), but the base and B1 are not laid out again yet. The RTL
+  each chain on a flop of its own with D tied low (commit 5297ec9, placed
+  beside the chain's last flop from 4f25029); with it the check passes on the
+  derivative's final netlist (run L8-3) and on the base's global-route
+  netlist (runs/l8-3.rst), but the base and B1 are not laid out again yet. The RTL
   and the synthesized netlist tie ``scan_out`` low, so `make four-state-rtl`
   cannot see it.
-* The head's base flow differs from run 18's: the scan stitch above, and
-  ``pointer_clear`` read from a file of its own, with which synthesis gives
-  101,687 cells against run 18's 101,675 (runs/l8-3.rst). Run 18's figures
-  come from the commits named in Status; the head rebuilds a new layout,
-  not run 18's.
+* The head's flow differs from that of run 18 and of run L8-3: the scan
+  stitch above, and ``pointer_clear`` read from a file of its own, with which
+  the base's synthesis gives 101,687 cells against run 18's 101,675
+  (runs/l8-3.rst). Run 18's figures come from the commits named in Status and
+  run L8-3's from 5297ec9; the head rebuilds new layouts of both, which have
+  not been routed.
 * B1's rtl check found no partner for 57 registers of the patched RTL
   (registers that the base's synthesis merged or recoded) and failed in the
   record run; they are listed under ``[[retimed]]`` in
