@@ -290,12 +290,12 @@ where a global route finished, else the placer's routability estimate.
      - l8-2.rst
    * - run L8-3
      - 79914af to the grid, 5297ec9 from global placement on
-     - the derivative with the fixes of P1 to P5 and the chain end flops, from an empty build folder to GDS and sign-off; four-state passes on the final netlist; sign-off: L8_3_VERDICT
+     - the derivative with the fixes of P1 to P5 and the chain end flops, from an empty build folder to GDS and sign-off; four-state passes on the final netlist; SIGNOFF FAIL, 26 passed; clocks (end flop clock slew) and ir (an obsolete pending row) failed
      - +40.9 (final stage, ss)
      - 0
      - +4.5 (final stage, ff)
      - 0
-     - router: 0; L8_3_DRC
+     - router: 0; deck: 0 beyond stock classes; IR 2.25%
      - 15,376.0 at synthesis
      - l8-3.rst
    * - run 19, to global route

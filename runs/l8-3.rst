@@ -210,3 +210,46 @@ stated:
 The floorplan check passes 9 of 9 on that placement. Run L8-3's database was
 made with the end flops at the scan pins and rebuilds at commit 5297ec9; the
 head's stitch has not been taken through a detailed route.
+
+Sign-off
+--------
+
+``signoff run signoff/lopperblade_l8.toml -D build=build -j 7 --record --out
+build/signoff/l8`` (``SCAN_ENABLE_FREE`` unset, as make runs it), from 19:03
+on the final database, ended at about 20:30::
+
+    FAIL  clocks       14 of 16 items passed, 3849 s
+            fail slew/func/TT: 123.04 ps (at most 60), scan_end_7/CLK; 1 of 20325 pins over
+            fail slew/shift/TT: 123.04 ps (at most 60), scan_end_7/CLK; 1 of 20325 pins over
+    FAIL  ir           2 of 3 items passed, 4613 s
+            fail pending/drop/VDD: nothing fails under the pending row lopperblade-l8:ir:drop/VDD: remove the row
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_frame_cycles=512 bench_latency_cycles=241 synth_cells=1.1187e+05 die_area_um2=68082 core_area_um2=66312 cell_area_um2=17778 wire_length_um=7.3872e+05 power_mw=112.97 period_ns=0.97656 setup_slack_ns=0.040911 hold_slack_ns=0.004465 timed_endpoints=86222 exceptions=10 excepted_endpoints=600 max_delays_ns=0.97656
+    SIGNOFF FAIL lopperblade-l8 (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, structure, design, bench (16 of 16), equiv, coverage,
+crossings, lvs, placement, grid, mutants, gatesim, drc (0 violations,
+65,363 markers in classes that stock blocks break too, on 143 of 714
+windows), rtl, electrical, parasitics, slack, corners, macros (19 of 19),
+exceptions, constrained, sdc, power (112.97 mW), routing (0 router
+violations) and goals.
+
+* ir: the static drop passes on both rails (worst 2.25%, 15.7 mV). The
+  check failed only because the pending row of run L8-1's VDD drop (3.14%)
+  no longer has anything under it; the row is removed.
+* clocks: the fabric chain's end flop, stood at ``scan_out[7]``, takes the
+  fabric tree's clock to the south pins, and its clock pin's slew is 123.0
+  ps at TT against 60. It is listed in signoff/pending. With the head's
+  stitch (end flops beside their chain's last flop), the base's tree stage,
+  measured by ``make clock-check DATABASE=build/lopperblade/6_cts.odb
+  CLOCK_CHECK_MODES=func CLOCK_CHECK_CORNERS=tt`` on placement parasitics,
+  gives::
+
+      clock clk_fabric func tt: insertion max 136.7 mean 133.2 min 129.7 ps, skew 7.1 ps, worst slew 118.1 ps at clkbuf_0_clk_fabric_root8772/A, register mean 133.2 ps, 181 registers, 0 macros, 250 tree pins
+
+  where the worst slew is at the tree's root buffer, not at a register's
+  clock pin. The derivative has not been laid out with it.
+
+The run's figures are in runs/signoff.csv (rows lopperblade-l8). The verdict
+stands as it came; the sign-off was not run again with the pending rows
+changed.

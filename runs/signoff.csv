@@ -29,3 +29,18 @@ lopperblade-b1,setup_slack_ns,0.023906
 lopperblade-b1,synth_cells,101711
 lopperblade-b1,timed_endpoints,79310
 lopperblade-b1,wire_length_um,663516
+lopperblade-l8,bench_frame_cycles,512
+lopperblade-l8,bench_latency_cycles,241
+lopperblade-l8,cell_area_um2,17778.3
+lopperblade-l8,core_area_um2,66311.7
+lopperblade-l8,die_area_um2,68082.3
+lopperblade-l8,excepted_endpoints,600
+lopperblade-l8,exceptions,10
+lopperblade-l8,hold_slack_ns,0.004465
+lopperblade-l8,max_delays_ns,0.976562
+lopperblade-l8,period_ns,0.976562
+lopperblade-l8,power_mw,112.968
+lopperblade-l8,setup_slack_ns,0.040911
+lopperblade-l8,synth_cells,111874
+lopperblade-l8,timed_endpoints,86222
+lopperblade-l8,wire_length_um,738724

@@ -42,10 +42,11 @@ unless the row says otherwise.
   Release 1.0 (commit 0f550a3, run 17) no longer stands: its RTL has the
   faults P1 to P4, two of which lose data, and its databases and views are
   not to be used.
-* The eight-channel derivative `lopperblade-l8` carries the same fixes. Its
-  function sign-off passes on them (runs/function-l8.rst), and its layout
-  stands at global route (run L8-2, runs/l8-2.rst): no sign-off verdict
-  (section Eight-channel derivative).
+* The eight-channel derivative `lopperblade-l8` carries the same fixes. Run
+  L8-3 lays it out to GDS with the chain end flops: `SIGNOFF FAIL`, 26
+  passed, on one clock pin's slew (pending) and an obsolete pending row;
+  its four-state check passes on the final netlist (section Eight-channel
+  derivative).
 
 ## Release notes
 
@@ -246,7 +247,8 @@ below is run L8-3's.
 | scan | eight chains, shift passes | 8 chains, 20,317 flops with the end flops; `make l8-scan-shift` passes |
 | four-state after reset | no control output unknown | passes on the final netlist (`make l8-four-state`) |
 | project checks | pass | floorplan 10 of 10 (outline and macro count included), clock check, scan shift, four-state |
-| sign-off | SIGNOFF PASS | SIGNOFF_L8_VERDICT |
+| static IR drop | at most 3% per rail | passes, worst 2.25% (15.7 mV) |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL lopperblade-l8 (not signed off): 26 passed; failed: ir, clocks`: the clock slew at the fabric chain's end flop (123.0 ps at TT against 60, pending), and the ir check's pending row of run L8-1's VDD drop, which no longer fails and is removed (runs/l8-3.rst, Sign-off) |
 
 Closed:
 
@@ -275,26 +277,17 @@ Closed:
 
 Open:
 
-* The current RTL (fixes of P1 to P5) is laid out only to global route (run
-  L8-2). Detailed route, the ECO, the final database, `make l8-signoff` and
-  the project's checks on it were not run, so the derivative has no sign-off
-  verdict on the current RTL. The four-state check on its final netlist
-  was not run; its scan chains are stitched by the same flow as the base's,
-  whose chain ends fail that check. The items below are of run L8-1.
-* Clock tree: the tree-stage skew is 64.7 ps at ss against the aim of 55 ps
-  (insertion 321.3 ps, aim 320), set by three macros fed from a last-level
-  node; within the 80 ps limit, with about 12 ps to add in routing
-  (runs/l8-1.rst).
-* The derivative's static drop: 3.14% on VDD against 3% (22 mV at a macro
-  clock buffer at 237.4, 121.5 um), in signoff/pending as
-  `lopperblade-l8:ir:drop/VDD`; not yet traced. Routing, goals and record
-  had not reported when run L8-1's record was last written, so the run has
-  no verdict here (runs/l8-1.rst, Sign-off).
+* Sign-off: run L8-3 fails the clocks check on one clock pin (the fabric
+  chain's end flop, listed in signoff/pending); the head's stitch places the
+  end flops beside their chains and has not been laid out at eight channels
+  (runs/l8-3.rst). No derivative revision is signed off.
+* The 2 of 99 tie pins of the stepping's clusters left without a stub by
+  the prewire (runs/l8-3.rst), for a later stepping of the derivative.
 * The south-east corner by the result pins holds only the packet unit and
-  spares (runs/l8-1-routed.png); to be weighed before the outline is frozen.
-* Run L8-1 was built in steps from the checkout (`make l8-<stage>`), not
-  in one invocation from a clean checkout; `make l8-signoff` alone does that
-  and was not run from empty.
+  spares (runs/l8-3-routed.png); to be weighed before the outline is frozen.
+* Run L8-3 was built in steps (`make l8-pdn`, `l8-grt`, `l8-route`,
+  `l8-gds`, then the sign-off and the checks by hand), not by one
+  `make l8-signoff` from an empty folder.
 * The derivative's own B1 stepping is not built.
 
 ## Layout of the repository
