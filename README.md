@@ -122,7 +122,8 @@ Closed:
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
   c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
-  357d3d2 in about 26 min, all at THREADS=4 beside other runs (the last two
+  357d3d2 in about 26 min, 2ad1b33 in 20 min 43 s and a89e8f8 in 16 min
+  47 s, all at THREADS=4 beside other runs (ebe9899, 357d3d2 and 2ad1b33
   beside layout or sign-off runs).
 
 Open:
