@@ -381,7 +381,8 @@ decision point, specification, Frame timing).
      - The clear is a module of its own, which synthesis keeps as the last
        gate before the flops.
      - ``make four-state`` on the final netlist: ``res_valid`` and
-       ``res_last`` known on run 18's final netlists of the base and B1.
+       ``res_last`` known on the final netlists of the base and B1 (runs 18
+       and 20).
    * - P6
      - In functional mode ``scan_out[i]`` shows the last flop of chain i. On
        run 18's final netlists six chains end on a data register without
@@ -390,14 +391,11 @@ decision point, specification, Frame timing).
        netlist check shows it.
      - minor
      - The scan stitch ends each chain on a flop of its own, D tied low and
-       clocked from the root of the chain's clock (flow/scan_stitch.tcl), so
-       a new layout is needed. Run 18's layouts predate it; listed in
-       signoff/pending until the base and B1 are laid out again.
+       clocked from the root of the chain's clock and placed beside the
+       chain's last flop (flow/scan_stitch.tcl).
      - ``make four-state`` and ``make b1-four-state`` fail on run 18's
-       final netlists. With the end flops the check passes on the
-       global-route netlists of the base (run 19) and of the derivative (run
-       L8-3), written from their databases for the check
-       (runs/l8-3.rst).
+       final netlists and pass on run 20's, which have the end flops
+       (runs/route-20.rst); ``make l8-four-state`` passes on run L8-3's.
 
 Each serious finding's run is to be shown failing once with the fix taken out
 of a copy of the design. The change made to the copy and the runs that failed

@@ -166,7 +166,7 @@ asynchronous to each other. Each has a tree of its own from its pin on the
 south edge. The top's clock spine must deliver both pins with the latency
 that the block's views carry, so that the port budgets hold.
 
-The insertion and skew of the block's trees on run 18's final database,
+The insertion and skew of the block's trees on run 20's final database,
 with extracted parasitics and without derates, from ``make clock-check``
 (one session for each mode and corner; both modes give the same figures):
 
@@ -178,19 +178,19 @@ with extracted parasitics and without derates, from ``make clock-check``
      - tt
      - ff
    * - ``clk_core``
-     - 286.5 / 264.9, 69.2
-     - 236.7 / 210.9, 64.5
-     - 213.0 / 183.4, 64.3
+     - 286.9 / 265.6, 68.6
+     - 237.1 / 211.2, 63.7
+     - 213.3 / 183.5, 63.3
    * - ``clk_fabric``
-     - 142.7 / 138.2, 9.6
-     - 118.7 / 114.2, 9.1
-     - 107.3 / 102.6, 9.2
+     - 145.1 / 138.7, 10.4
+     - 121.0 / 114.7, 10.2
+     - 109.6 / 103.1, 10.6
 
 The port budgets count from the mean arrival at the port registers, so the
 spine's latency to each clock pin must match across the four copies within
 the top's own skew budget; the block's own targets (350 ps insertion, 80 ps
-skew at every corner) hold. The 12 macro clock pins arrive 47.7 ps ahead of the
-register mean down to 4.2 ps behind it at ss.
+skew at every corner) hold. The 12 macro clock pins arrive 47.3 ps ahead of the
+register mean down to 1.9 ps behind it at ss.
 
 Resets
 ------
@@ -203,16 +203,15 @@ order.
 Scan
 ----
 
-Eight chains of 18,745 flops in all (run 18) run from ``scan_in[i]`` to
-``scan_out[i]``, clocked by both clocks at 100 MHz with ``scan_en`` at 1.
-``make scan-shift`` flushes every chain of the final netlist, and its
-chain file lists the flops of each chain in shift order.
+Eight chains of 18,753 flops in all, the end flops included (run 20), run
+from ``scan_in[i]`` to ``scan_out[i]``, clocked by both clocks at 100 MHz
+with ``scan_en`` at 1. ``make scan-shift`` flushes every chain of the final
+netlist, and its chain file lists the flops of each chain in shift order.
 
 With ``scan_en`` at 0, each ``scan_out[i]`` is driven by its chain's end
 flop, whose D is tied low, so the pin reads 1 from the first edge of the
-chain's clock. Run 18's layouts of the base and B1 were made before the end
-flops: on six of their chains the last flop is a data register without reset,
-and those pins are unknown after reset (README, Open).
+chain's clock. The four-state check finds every ``scan_out`` bit known
+after reset on run 20's final netlists of the base and B1.
 
 Power
 -----

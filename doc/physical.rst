@@ -323,12 +323,12 @@ on the flow's mean, which is about 10 ps below the measured mean. The figures
 of each trial, at the tree stage and at global route, are in
 runs/clock-tree-trials.rst.
 
-Routed and extracted in run 18 (runs/route-18.rst), the tree
-gives clk_core 286.5 ps at the latest sink and 69.2 ps of skew at ss (mean
-264.9 ps); run 16 gave 285.9 ps and 63.5 ps, below the 315 ps that the
+Routed and extracted in run 20 (runs/route-20.rst), the tree
+gives clk_core 286.9 ps at the latest sink and 68.6 ps of skew at ss (mean
+265.6 ps); run 16 gave 285.9 ps and 63.5 ps, below the 315 ps that the
 placement estimate (every clock wire taken as M5) gave at global route; the
 difference was not traced level by level. The macros lead the register mean
-by -4.2 to 47.7 ps at ss on run 18's final database.
+by -1.9 to 47.3 ps at ss on run 20's final database.
 
 Stock builder
 ~~~~~~~~~~~~~

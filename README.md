@@ -10,35 +10,30 @@ SRAM macros at the chosen six lag channels. The ASIC places four copies. An
 eight-channel derivative, `lopperblade-l8`, restores the planned lag range
 with the 14 macros of the requirements (below).
 
-![run 18, routed base: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-18.png)
+![run 20, routed base: signal wires by layer (M2 blue with the rails, M3 green, M4 red, M5 orange, M6 violet), macros outlined](runs/route-20.png)
 
 ## Status
 
-Run 18 (runs/route-18.rst) is the layout of the current RTL, with the fixes
-of findings P1 to P5 (doc/design_review.rst, Findings at the ports), for the
-base and B1. Its databases were built by `make signoff THREADS=8` in one
-clone and build folder, in two invocations: the stages to detailed route at
-commit ebe9899 (outline frozen at 707 rows), then from the ECO route on at
-commit 8628820, whose ECO route widens a route that leaves a violation. The
-sign-off runs were started by hand (runs/route-18.rst). Every figure below is run 18's
-unless the row says otherwise.
+Run 20 (runs/route-20.rst) is the layout of the current RTL and flow for the
+base and B1, with the scan chains' end flops. It was built at commit c1ee1db
+from an empty build folder: `make final gds THREADS=8`, then `make signoff
+THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`. Every figure below is run
+20's unless the row says otherwise.
 
-* Base `lopperblade`: `SIGNOFF PASS lopperblade: 29 passed` with the release
-  bars (`signoff run --release` at commit 7dc9319: lock, and record against
-  the figures that run 18's own `--record` run wrote, 17 of 17).
-* B1 `lopperblade-b1`: `SIGNOFF PASS lopperblade-b1: 30 passed` with the
-  release bars (`signoff run --release` at commit 63c5a09, record 17 of 17),
-  on spare cells only (0 cells added, removed, moved or resized) and with
-  its XOR through M1 clean against run 18's base. Its rtl check proves 18,378
-  of 18,734 registers and rests 356 of 57,417 compare points on 64 random
-  runs (0 differences), after 57 registers were listed under `[[retimed]]`
-  (Open).
-* The project's four-state check (`make four-state`, `make b1-four-state`)
-  fails on both final netlists: six `scan_out` bits stay unknown after reset
-  in functional mode, each the last flop of its scan chain, a data register
-  without reset. It is listed in signoff/pending, and the checks branch of
-  `make signoff` fails on it (Open, below). Every other project check passes on the final databases.
-* No release is declared on run 18 while the four-state check fails.
+* The four-state check (`make four-state`: the final netlist with the kit's
+  cell models in Icarus) passes on run 20's base final netlist: `res_valid`,
+  `res_last` and every `scan_out` bit are known after reset, with 0 faults
+  in the status and ID replies. It passes on B1's final netlist too (`make
+  b1-four-state`), and the check's rows are out of signoff/pending.
+* Sign-off of run 20: `make signoff` started its three branches at 04:37 on 30
+  December. The project checks branch passed its clock, scan shift,
+  four-state and floorplan checks (runs/route-20.rst); the base's and B1's
+  `signoff run --record` had not ended when this was written, so run 20
+  has no sign-off result (Open).
+* Run 18, the previous layout, was signed off (`SIGNOFF PASS` with the
+  release bars for the base and B1), but its four-state check fails on six
+  `scan_out` bits, whose chains end on data registers without reset; its
+  databases are superseded by run 20's. No release is declared on run 20.
   Release 1.0 (commit 0f550a3, run 17) no longer stands: its RTL has the
   faults P1 to P4, two of which lose data, and its databases and views are
   not to be used.
@@ -50,7 +45,7 @@ unless the row says otherwise.
 
 ## Release notes
 
-What run 18 delivers for the base `lopperblade` and the metal-only stepping
+What run 20 delivers for the base `lopperblade` and the metal-only stepping
 B1 (`lopperblade-b1`), not released (Status):
 
 * Function: the drift-compensated speckle correlator of doc/specification.rst
@@ -64,12 +59,11 @@ B1 (`lopperblade-b1`), not released (Status):
   (eco/b1.patch, flow/eco_b1.tcl, doc/b1.rst).
 * Hand-off views for both revisions from `make views` and `make b1-views`:
   GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and a resolved
-  SDC for each mode, read back by a small top level (`make views-check`,
-  passed in run 18 for both). doc/integration.rst gives what chip
+  SDC for each mode, read back by a small top level (`make views-check`;
+  on run 20 not ended when this was written). doc/integration.rst gives what chip
   integration needs: port budgets, the clock insertion the spine must match,
-  resets, scan (with the unknown `scan_out` bits), the power feed and the IR
-  share, and what was not checked.
-* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (run 18).
+  resets, scan, the power feed and the IR share, and what was not checked.
+* Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (run 20).
 * Known limits: the macros have typical-only timing views, so figures on
   their paths are estimates; the kit has no LVS device deck and no antenna
   rules; the DRC deck runs on a sample of the die's windows; the Liberty
@@ -77,7 +71,7 @@ B1 (`lopperblade-b1`), not released (Status):
 
 Every ECO and metal-change script of the flow (the routed-database ECO and
 its route, the spare stubs, B1's edit and route in flow/ and eco/) is used
-by run 18; none was set aside.
+by run 20; none was set aside.
 
 RTL freeze: the RTL was frozen at commit 059b645. It changed after that only
 for findings P1 to P5 (commits 977bb66, c8c39f0, e75dc23 and ba303a1), each
@@ -115,34 +109,29 @@ Closed:
 * Register names: synthesis keeps one register per slot of the delay lines
   (`memory_share -nowiden`, `memory_collect`, `memory_map`), so the rtl check
   matches them by name.
-* Layout of the current RTL (run 18): detailed route, the ECO route, the
-  spare stubs and B1's edit with 0 router violations; the project's clock,
-  scan shift, floorplan and view read-back checks pass on both final
-  databases; B1's XOR through M1 passes.
+* Layout of the current RTL (run 20): detailed route, the ECO route, the
+  spare stubs and B1's edit with 0 router violations; the four-state check
+  passes on both final netlists, and the clock, scan shift and floorplan
+  checks on the base's final database. Sign-off is open (below).
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
   c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
-  357d3d2 in about 26 min, 2ad1b33 in 20 min 43 s and a89e8f8 in 16 min
-  47 s, all at THREADS=4 beside other runs (ebe9899, 357d3d2 and 2ad1b33
-  beside layout or sign-off runs).
+  357d3d2 in about 26 min, 2ad1b33 in 20 min 43 s, a89e8f8 in 16 min
+  47 s and c1ee1db in 27 min 55 s, all at THREADS=4 beside other runs
+  (ebe9899, 357d3d2, 2ad1b33 and c1ee1db beside layout or sign-off runs).
 
 Open:
 
-* Four-state check on the final netlists: fails on ``scan_out`` bits 0, 2
-  to 5 and 7 for run 18's base and B1 (runs/route-18.rst, signoff/pending),
-  whose chains end on data registers without reset. The scan stitch now ends
-  each chain on a flop of its own with D tied low (commit 5297ec9, placed
-  beside the chain's last flop from 4f25029); with it the check passes on the
-  derivative's final netlist (run L8-3) and on the base's global-route
-  netlist (runs/l8-3.rst), but the base and B1 are not laid out again yet. The RTL
-  and the synthesized netlist tie ``scan_out`` low, so `make four-state-rtl`
-  cannot see it.
-* The head's flow differs from that of run 18 and of run L8-3: the scan
-  stitch above, and ``pointer_clear`` read from a file of its own, with which
-  the base's synthesis gives 101,687 cells against run 18's 101,675
-  (runs/l8-3.rst). Run 18's figures come from the commits named in Status and
-  run L8-3's from 5297ec9; the head rebuilds new layouts of both, which have
-  not been routed.
+* Run 20's sign-off: the base's and B1's `signoff run --record` of run 20
+  (started by `make signoff` at 04:37) had not ended when this was
+  written; run 20 has no sign-off result, no runs/signoff.csv rows and no
+  release run. The last sign-off results are run 18's (SIGNOFF PASS for
+  both, with the release bars), on a layout whose four-state check fails.
+* The derivative's run L8-3 predates two flow changes that run 20 has: the
+  scan stitch places each end flop beside its chain's last flop (commit
+  4f25029), and the routed-database ECO stands each slew buffer beside its
+  net's driver (commit c1ee1db). Run L8-3's figures come from commit
+  5297ec9; the derivative is not laid out again with the head's flow.
 * B1's rtl check found no partner for 57 registers of the patched RTL
   (registers that the base's synthesis merged or recoded) and failed in the
   record run; they are listed under ``[[retimed]]`` in
@@ -154,14 +143,16 @@ Open:
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
 * Weakness: the readout tail's word count (P2) is the worst path at
-  placement (+9.9 ps, ideal clocks); routed, the worst path is a multiplier
-  stage of the registration's complex product (+23.9 ps).
+  placement (+9.9 ps, ideal clocks) and on run 20's final database (+37.8
+  ps at ss, final stage's extracted timing, ahead of a multiplier stage of
+  the registration's complex product at +47.6 ps).
 * Weakness: a status formed while a readout's last words wait at the port
   shows readout_busy 0, and a cut of that tail is reported in the next
   status (stated in the interface note).
-* Run 18's detailed route took 148 min against run 17's 75 (27,346
-  violations after the first iteration against 15,210) at 54.8% fill; the
-  causes (more cell area, another machine) were not separated.
+* Detailed route took 117 min in run 20 and 148 in run 18, against run
+  17's 75 (27,054 and 27,346 violations after the first iteration against
+  15,210) at 54.8% fill; the causes (more cell area, other machines) were
+  not separated.
 * Found reading the release's documents: the top-level read-back's
   constraints (tests/top/lopperblade_top.sdc) give ``scan_in[7]`` 440 ps,
   where the func mode's constraints give it 560 ps against clk_fabric, so
@@ -172,46 +163,42 @@ Open:
 
 ## Targets and results
 
-Figures from run 18 (runs/route-18.rst): sign-off figures from its
-`signoff run --record` (`build/signoff/full/report.json`), the rest from the
-make named in the row.
+Figures from run 20 (runs/route-20.rst), from the make or stage named in the
+row; run 20's sign-off had not ended when this was written, so the
+rows whose source is sign-off give run 18's sign-off figures, marked as such.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| sustained frame period | at most 512 core cycles | 512 | bench `workload`, sign-off |
-| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload`, sign-off |
-| setup at SS | slack at least 0 | +23.9 ps (ss, func); +163.1 / +206.8 ps at tt / ff; shift +489.0 / +641.7 / +725.4 ps | sign-off |
-| hold at SS, TT, FF | slack at least 0 | +21.4 / +13.6 / +4.6 ps at ss / tt / ff, both modes | sign-off |
-| hold buffers | as few as the tree allows | 1,739 at the tree, 106 at global route, 5 in the ECO (and 4 slew buffers) | run 18 logs |
-| insertion delay | at most 350 ps | clk_core 286.5 / 236.7 / 213.0 ps at ss / tt / ff, both modes (extracted) | `make clock-check` |
-| skew | at most 80 ps | clk_core 69.2 / 64.5 / 64.3 ps; clk_fabric 9.6 / 9.1 / 9.2 ps | `make clock-check` |
-| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 54.1%, die 59,963 um2 | scripts/check_floorplan.py, sign-off goals |
-| detailed route | no violation | 0; 0 after the ECO route (widened once), the V1 guard and the prewire | flow logs |
-| static IR drop | at most 3% per rail | 2.16% VDD, 2.26% VSS | sign-off |
-| DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | sign-off |
-| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | sign-off |
-| SLVT share | at most 32% of cells | 1.3% of 103,350 cells | scripts/check_floorplan.py |
-| spare cells | at least 2%, within 30 um | 2.57% of 103,350 instances, 18.2 um | scripts/check_floorplan.py |
-| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,745 flops; `make scan-shift` passes | make signoff |
-| four-state after reset | no control output unknown | fails: six `scan_out` bits unknown (res_valid, res_last known; status and ID replies exact) | `make four-state` |
-| power | (reported) | 100.2 mW | sign-off |
-| cells | about 52,000 (plan estimate) | 101,675 at synthesis, corrected in doc/physical.rst | sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed, lock and record included | release run at 7dc9319 |
+| sustained frame period | at most 512 core cycles | 512 | bench `workload` (`make ci` at c1ee1db) |
+| last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload` (`make ci` at c1ee1db) |
+| setup at SS | slack at least 0 | +37.8 ps clk_core, +72.5 ps clk_fabric (ss); +198.5 / +234.5 ps at tt / ff | final stage's extracted timing; sign-off open (run 18: +23.9 ps) |
+| hold at SS, TT, FF | slack at least 0 | +23.9 / +11.9 / +4.1 ps at ss / tt / ff | final stage's extracted timing; sign-off open (run 18: +21.4 / +13.6 / +4.6 ps) |
+| hold buffers | as few as the tree allows | 1,695 at the tree, 104 at global route, 7 in the ECO (and 5 slew buffers) | run 20 logs |
+| insertion delay | at most 350 ps | clk_core 286.9 / 237.1 / 213.3 ps at ss / tt / ff, both modes (extracted) | `make clock-check` |
+| skew | at most 80 ps | clk_core 68.6 / 63.7 / 63.3 ps; clk_fabric 10.4 / 10.2 / 10.6 ps | `make clock-check` |
+| outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 54.1%, die 59,963 um2 | scripts/check_floorplan.py, outline report |
+| detailed route | no violation | 0; 0 after the ECO route, the V1 guard and the prewire | flow logs |
+| static IR drop | at most 3% per rail | run 18: 2.16% VDD, 2.26% VSS; run 20 open | sign-off |
+| DRC | no class beyond a stock block's | run 18: passes, deck on 124 of 620 windows; run 20 open | sign-off |
+| LVS | clean | run 18: passes (metal traced to cell pins; the kit has no device deck); run 20 open | sign-off |
+| SLVT share | at most 32% of cells | 1.3% of 103,308 cells | scripts/check_floorplan.py |
+| spare cells | at least 2%, within 30 um | 2.57% of 103,308 instances, 18.2 um | scripts/check_floorplan.py |
+| scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,753 flops with the end flops; `make scan-shift` passes | make signoff |
+| four-state after reset | no control output unknown | passes on the final netlist: res_valid, res_last and all eight scan_out bits known, status and ID replies exact | `make four-state` |
+| power | (reported) | run 18: 100.2 mW; run 20 open | sign-off |
+| cells | about 52,000 (plan estimate) | 101,687 at synthesis, corrected in doc/physical.rst | Yosys `stat` of the top (reports/synth_cells.txt) |
+| sign-off | SIGNOFF PASS | open: run 20's sign-off had not ended when this was written (run 18: SIGNOFF PASS with the release bars, 29 passed) | make signoff |
 
-B1 (run 18's B1 edit on run 18's base final database):
+B1 (run 20's B1 edit on run 20's base final database):
 
 | target | requirement | measured |
 |---|---|---|
-| equivalence with the B1 RTL | proved | equiv passes every point against the synthesis of the patched RTL; rtl as in Open |
-| cells added, removed, moved, resized | none | 0, 0, 0, 0 (44 nets routed again, 63 counted with the tie nets) |
-| placement, base layers, pins, outline, clock tree | as the base | 0 changes each |
-| layers through M1 | as the base | 0 changes (layer/M1); XOR through M1: 19 layers equal |
-| V1 places | as the base | 313,379 in both, 0 added, 0 dropped |
-| setup and hold | slack at least 0 | +23.9 ps, +4.6 ps |
-| static IR drop | at most 3% per rail | 2.26% (worst rail) |
-| DRC, routing, LVS | clean | pass (0 router violations) |
-| four-state after reset | no control output unknown | fails as the base's (`make b1-four-state`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed, lock and record included (release run at 63c5a09) |
+| equivalence with the B1 RTL | proved | open: run 20's B1 sign-off had not ended when this was written |
+| cells added, removed, moved, resized | none | 0, 0, 0, 0 (20 spare cells connected, 44 nets routed again) |
+| V1 places | as the base | 313,243 in both, 0 added, 0 dropped |
+| routing | clean | 0 router violations in the stub route; eco compare 0 held nets differ |
+| four-state after reset | no control output unknown | passes on the final netlist (`make b1-four-state`) |
+| sign-off | SIGNOFF PASS | open: run 20's B1 sign-off had not ended when this was written (run 18's B1: SIGNOFF PASS with the release bars, 30 passed) |
 
 ## Eight-channel derivative
 
