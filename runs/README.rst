@@ -310,12 +310,12 @@ where a global route finished, else the placer's routability estimate.
      - l8-3.rst
    * - run 20
      - c1ee1db, from an empty build folder
-     - the base and B1 with the chain end flops, to GDS; four-state passes on both final netlists; clock, scan shift and floorplan checks pass; sign-off not ended when this was written
+     - the base and B1 with the chain end flops, to GDS; four-state passes on both final netlists; clock, scan shift and floorplan checks pass; sign-off SIGNOFF PASS base (28) and B1 (29), record runs
      - +37.8 (final stage, ss)
      - 0
      - +4.1 (final stage, ff)
      - 0
-     - router: 0 in both; sign-off deck not ended
+     - router: 0 in both; deck passes in both
      - 31,564 with the macros (final stage)
      - route-20.rst
    * - scan reorder trial

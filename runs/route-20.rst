@@ -191,10 +191,20 @@ Project checks on the final databases
 * scripts/check_floorplan.py on the final database: 9 passed, 0 failed
   (54.1% utilization, 1.600:1, spares 2,660 cells = 2.57% of 103,308
   instances within 18.2 um, SLVT 1.3% of 103,308 cells).
+* ``make views-check`` on the base's views: SDC alone, top floorplan and top
+  timing at ss, tt and ff pass.
 
 Sign-off
 --------
 
-``make signoff`` started the base's and B1's ``signoff run --record`` at
-04:37 and 05:05. They had not ended when this record was written; their
-results are not part of it.
+``make signoff`` ended with ``SIGNOFF BRANCHES PASSED: signoff-base
+signoff-checks signoff-b1``::
+
+    SIGNOFF PASS lopperblade: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lopperblade-b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    XOR PASS: 19 layers through M1 equal
+
+Base figures: setup +37.8 ps, hold +4.1 ps, power 100.15 mW, 79,324 timed
+endpoints. The base's rtl check rests 48 of 57,285 compare points on random
+cycles, B1's 51 of 57,288. Both runs were ``--record`` runs; the release
+bars were not run.

@@ -1,34 +1,34 @@
 name,figure,value
 lopperblade,bench_frame_cycles,512
 lopperblade,bench_latency_cycles,241
-lopperblade,cell_area_um2,16259.3
+lopperblade,cell_area_um2,16259
 lopperblade,core_area_um2,58302.4
 lopperblade,die_area_um2,59963.3
 lopperblade,excepted_endpoints,600
 lopperblade,exceptions,10
-lopperblade,hold_slack_ns,0.004589
+lopperblade,hold_slack_ns,0.004117
 lopperblade,max_delays_ns,0.976562
 lopperblade,period_ns,0.976562
-lopperblade,power_mw,100.15
-lopperblade,setup_slack_ns,0.023906
+lopperblade,power_mw,100.151
+lopperblade,setup_slack_ns,0.03777
 lopperblade,synth_cells,101675
-lopperblade,timed_endpoints,79308
-lopperblade,wire_length_um,663041
+lopperblade,timed_endpoints,79324
+lopperblade,wire_length_um,664047
 lopperblade-b1,bench_frame_cycles,512
 lopperblade-b1,bench_latency_cycles,241
-lopperblade-b1,cell_area_um2,16259.3
+lopperblade-b1,cell_area_um2,16259
 lopperblade-b1,core_area_um2,58302.4
 lopperblade-b1,die_area_um2,59963.3
 lopperblade-b1,excepted_endpoints,600
 lopperblade-b1,exceptions,10
-lopperblade-b1,hold_slack_ns,0.004589
+lopperblade-b1,hold_slack_ns,0.004117
 lopperblade-b1,max_delays_ns,0.976562
 lopperblade-b1,period_ns,0.976562
-lopperblade-b1,power_mw,100.168
-lopperblade-b1,setup_slack_ns,0.023906
+lopperblade-b1,power_mw,100.169
+lopperblade-b1,setup_slack_ns,0.037792
 lopperblade-b1,synth_cells,101711
-lopperblade-b1,timed_endpoints,79310
-lopperblade-b1,wire_length_um,663516
+lopperblade-b1,timed_endpoints,79326
+lopperblade-b1,wire_length_um,664530
 lopperblade-l8,bench_frame_cycles,512
 lopperblade-l8,bench_latency_cycles,241
 lopperblade-l8,cell_area_um2,17778.3

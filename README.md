@@ -25,11 +25,13 @@ THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`. Every figure below is run
   `res_last` and every `scan_out` bit are known after reset, with 0 faults
   in the status and ID replies. It passes on B1's final netlist too (`make
   b1-four-state`), and the check's rows are out of signoff/pending.
-* Sign-off of run 20: `make signoff` started its three branches at 04:37 on 30
-  December. The project checks branch passed its clock, scan shift,
-  four-state and floorplan checks (runs/route-20.rst); the base's and B1's
-  `signoff run --record` had not ended when this was written, so run 20
-  has no sign-off result (Open).
+* Sign-off of run 20: `make signoff` ended with `SIGNOFF BRANCHES PASSED:
+  signoff-base signoff-checks signoff-b1`. Base: `SIGNOFF PASS lopperblade:
+  28 passed`; B1: `SIGNOFF PASS lopperblade-b1: 29 passed` (electrical,
+  rtl, drc, ir and frozen among them), both `--record` runs, whose figures
+  are in runs/signoff.csv. B1's XOR through M1 against the base passes (19
+  layers equal) and both revisions' views read back. The release bars
+  (`--release`) were not run on run 20.
 * Run 18, the previous layout, was signed off (`SIGNOFF PASS` with the
   release bars for the base and B1), but its four-state check fails on six
   `scan_out` bits, whose chains end on data registers without reset; its
@@ -60,7 +62,7 @@ B1 (`lopperblade-b1`), not released (Status):
 * Hand-off views for both revisions from `make views` and `make b1-views`:
   GDS, abstract LEF, Liberty at ss, tt and ff, netlist, SPEF and a resolved
   SDC for each mode, read back by a small top level (`make views-check`;
-  on run 20 not ended when this was written). doc/integration.rst gives what chip
+  passed on run 20 for both). doc/integration.rst gives what chip
   integration needs: port budgets, the clock insertion the spine must match,
   resets, scan, the power feed and the IR share, and what was not checked.
 * Spare-cell maps: doc/spare_cells.csv and doc/spare_cells_b1.csv (run 20).
@@ -112,7 +114,7 @@ Closed:
 * Layout of the current RTL (run 20): detailed route, the ECO route, the
   spare stubs and B1's edit with 0 router violations; the four-state check
   passes on both final netlists, and the clock, scan shift and floorplan
-  checks on the base's final database. Sign-off is open (below).
+  checks on the base's final database. B1's XOR through M1 passes.
 * `make ci` (`.ci/run`) passes on a clean clone with an empty HOME: commit
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
   c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
@@ -122,11 +124,9 @@ Closed:
 
 Open:
 
-* Run 20's sign-off: the base's and B1's `signoff run --record` of run 20
-  (started by `make signoff` at 04:37) had not ended when this was
-  written; run 20 has no sign-off result, no runs/signoff.csv rows and no
-  release run. The last sign-off results are run 18's (SIGNOFF PASS for
-  both, with the release bars), on a layout whose four-state check fails.
+* Run 20's sign-off: run 20 is signed off by `--record` runs only; the
+  release bars (`signoff run --release`, lock and record compared) were
+  not run on it, so no release is declared.
 * The derivative's run L8-3 predates two flow changes that run 20 has: the
   scan stitch places each end flop beside its chain's last flop (commit
   4f25029), and the routed-database ECO stands each slew buffer beside its
@@ -164,41 +164,40 @@ Open:
 ## Targets and results
 
 Figures from run 20 (runs/route-20.rst), from the make or stage named in the
-row; run 20's sign-off had not ended when this was written, so the
-rows whose source is sign-off give run 18's sign-off figures, marked as such.
+row; sign-off figures from run 20's `signoff run --record` (runs/signoff.csv).
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | sustained frame period | at most 512 core cycles | 512 | bench `workload` (`make ci` at c1ee1db) |
 | last pixel to first accumulator write | at most 400 cycles | 241 | bench `workload` (`make ci` at c1ee1db) |
-| setup at SS | slack at least 0 | +37.8 ps clk_core, +72.5 ps clk_fabric (ss); +198.5 / +234.5 ps at tt / ff | final stage's extracted timing; sign-off open (run 18: +23.9 ps) |
-| hold at SS, TT, FF | slack at least 0 | +23.9 / +11.9 / +4.1 ps at ss / tt / ff | final stage's extracted timing; sign-off open (run 18: +21.4 / +13.6 / +4.6 ps) |
+| setup at SS | slack at least 0 | +37.8 ps clk_core, +72.5 ps clk_fabric (ss); +198.5 / +234.5 ps at tt / ff | final stage's extracted timing; sign-off +37.8 ps (passes) |
+| hold at SS, TT, FF | slack at least 0 | +23.9 / +11.9 / +4.1 ps at ss / tt / ff | final stage's extracted timing; sign-off worst +4.1 ps (passes) |
 | hold buffers | as few as the tree allows | 1,695 at the tree, 104 at global route, 7 in the ECO (and 5 slew buffers) | run 20 logs |
 | insertion delay | at most 350 ps | clk_core 286.9 / 237.1 / 213.3 ps at ss / tt / ff, both modes (extracted) | `make clock-check` |
 | skew | at most 80 ps | clk_core 68.6 / 63.7 / 63.3 ps; clk_fabric 10.4 / 10.2 / 10.6 ps | `make clock-check` |
 | outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 54.1%, die 59,963 um2 | scripts/check_floorplan.py, outline report |
 | detailed route | no violation | 0; 0 after the ECO route, the V1 guard and the prewire | flow logs |
-| static IR drop | at most 3% per rail | run 18: 2.16% VDD, 2.26% VSS; run 20 open | sign-off |
-| DRC | no class beyond a stock block's | run 18: passes, deck on 124 of 620 windows; run 20 open | sign-off |
-| LVS | clean | run 18: passes (metal traced to cell pins; the kit has no device deck); run 20 open | sign-off |
+| static IR drop | at most 3% per rail | passes (ir 2 of 2) | sign-off |
+| DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | sign-off |
+| LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | sign-off |
 | SLVT share | at most 32% of cells | 1.3% of 103,308 cells | scripts/check_floorplan.py |
 | spare cells | at least 2%, within 30 um | 2.57% of 103,308 instances, 18.2 um | scripts/check_floorplan.py |
 | scan | eight chains, no mixed clocks, shift passes | 8 chains, 18,753 flops with the end flops; `make scan-shift` passes | make signoff |
 | four-state after reset | no control output unknown | passes on the final netlist: res_valid, res_last and all eight scan_out bits known, status and ID replies exact | `make four-state` |
-| power | (reported) | run 18: 100.2 mW; run 20 open | sign-off |
-| cells | about 52,000 (plan estimate) | 101,687 at synthesis, corrected in doc/physical.rst | Yosys `stat` of the top (reports/synth_cells.txt) |
-| sign-off | SIGNOFF PASS | open: run 20's sign-off had not ended when this was written (run 18: SIGNOFF PASS with the release bars, 29 passed) | make signoff |
+| power | (reported) | 100.2 mW | sign-off |
+| cells | about 52,000 (plan estimate) | 101,687 at synthesis, corrected in doc/physical.rst | Yosys `stat` of the top, sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record` run; release bars not run) | make signoff |
 
 B1 (run 20's B1 edit on run 20's base final database):
 
 | target | requirement | measured |
 |---|---|---|
-| equivalence with the B1 RTL | proved | open: run 20's B1 sign-off had not ended when this was written |
+| equivalence with the B1 RTL | proved | equiv 6 of 6; rtl 7 of 7 (51 of 57,288 compare points on random cycles) |
 | cells added, removed, moved, resized | none | 0, 0, 0, 0 (20 spare cells connected, 44 nets routed again) |
 | V1 places | as the base | 313,243 in both, 0 added, 0 dropped |
 | routing | clean | 0 router violations in the stub route; eco compare 0 held nets differ |
 | four-state after reset | no control output unknown | passes on the final netlist (`make b1-four-state`) |
-| sign-off | SIGNOFF PASS | open: run 20's B1 sign-off had not ended when this was written (run 18's B1: SIGNOFF PASS with the release bars, 30 passed) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`--record` run; release bars not run) |
 
 ## Eight-channel derivative
 
