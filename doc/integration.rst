@@ -220,8 +220,9 @@ The block is fed from the ASIC's top grid at M9 points on an array of 40 um
 pitch per rail, starting 20 um from the south and west edges, each point on
 the nearest M9 strap of its net. The sign-off configuration holds these
 points. The block's static drop must stay within 3% per rail from the feed
-points, and run 18's sign-off gives 2.16% on VDD and 2.26% on VSS. Its share of the chip's budget is this 3%, and the
-top grid's drop to the feed points adds to it.
+points; run 20's release sign-off gives 2.02% (14.1 mV) on VDD and 2.26%
+(15.8 mV) on VSS. Its share of the chip's budget is this 3%, and the top
+grid's drop to the feed points adds to it.
 
 The supply pins in the LEF are the M9 straps, 1.9 um wide at a 7.2 um pitch
 per net, VDD and VSS 3.6 um apart.
@@ -259,7 +260,7 @@ block's internal clock delay from every arc and reports false misses.
 Not checked
 -----------
 
-* The read-back passed on run 18's views of both revisions, written by make
+* The read-back passed on run 20's views of both revisions, written by make
   from their final databases (``make views-check`` and ``make b1-views`` in
   make signoff); see the run records named in the README.
 * The Liberty models hold no derates. The 5% OCV and the macros' 10% derate

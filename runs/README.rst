@@ -310,7 +310,7 @@ where a global route finished, else the placer's routability estimate.
      - l8-3.rst
    * - run 20
      - c1ee1db, from an empty build folder
-     - the base and B1 with the chain end flops, to GDS; four-state passes on both final netlists; clock, scan shift and floorplan checks pass; sign-off SIGNOFF PASS base (28) and B1 (29), record runs
+     - the base and B1 with the chain end flops, to GDS; four-state passes on both final netlists; clock, scan shift and floorplan checks pass; sign-off SIGNOFF PASS base (28) and B1 (29), record runs; then make signoff with the release bars at 9662e08 on the same databases: SIGNOFF PASS base (29) and B1 (30), lock and record included, XOR through M1 passes
      - +37.8 (final stage, ss)
      - 0
      - +4.1 (final stage, ff)

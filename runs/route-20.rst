@@ -206,5 +206,41 @@ signoff-checks signoff-b1``::
 
 Base figures: setup +37.8 ps, hold +4.1 ps, power 100.15 mW, 79,324 timed
 endpoints. The base's rtl check rests 48 of 57,285 compare points on random
-cycles, B1's 51 of 57,288. Both runs were ``--record`` runs; the release
-bars were not run.
+cycles, B1's 51 of 57,288. Both runs were ``--record`` runs, whose figures
+are the rows of runs/signoff.csv.
+
+Release sign-off
+----------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release`` ran on 30
+December from 14:59 to 17:31 UTC (152 min) in a new checkout of commit
+9662e08 on the same build folder (the commits after c1ee1db change only
+documents, runs/ and signoff/pending). Its stamps left every base stage
+from synthesis to the final database in place. The new checkout's file
+dates made it stream the base's GDS again from the final DEF, and make B1's
+patched copy, synthesis, spare-cell edit and route again from the base's
+final database (20 spare cells, 44 nets; eco compare 0 held nets differ; V1
+places 313,243 in both, 0 added, 0 dropped). It ended with ``SIGNOFF
+BRANCHES PASSED: signoff-base signoff-checks signoff-b1``::
+
+    SIGNOFF PASS lopperblade: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lopperblade-b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    XOR PASS: 19 layers through M1 equal
+
+With ``--release`` the lock and record checks are judged and nothing may be
+open: lock passed in both (the base 2 of 2 items, B1 1 of 1), record 17 of
+17 in both (every main figure within the command's bar of its row in
+runs/signoff.csv), and neither report lists a check as not run. The
+project checks passed again: clock check, scan shift (8 chains, 18,753
+flops), four-state on both final netlists, floorplan 9 of 9, and the
+views' read-back of both revisions (SDC alone in func and shift, top
+floorplan, top timing at ss, tt and ff).
+
+Figures of the release run (report.json of each ``signoff run``):
+
+* base: setup +37.8 ps (func, ss), hold +4.1 ps (func, ff), power 100.15
+  mW, IR drop 2.02% (14.1 mV) on VDD and 2.26% (15.8 mV) on VSS, mutants
+  30 of 30 and 19 of 20 (survivor 104), rtl 48 of 57,285 compare points on
+  random cycles; the rtl check took 6,332 s, the run's long pole;
+* B1: setup +37.8 ps, hold +4.1 ps, power 100.17 mW, IR drop 2.02% and
+  2.26%, frozen 8 of 8, rtl 51 of 57,288 compare points on random cycles.

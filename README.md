@@ -17,28 +17,30 @@ with the 14 macros of the requirements (below).
 Run 20 (runs/route-20.rst) is the layout of the current RTL and flow for the
 base and B1, with the scan chains' end flops. It was built at commit c1ee1db
 from an empty build folder: `make final gds THREADS=8`, then `make signoff
-THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`. Every figure below is run
-20's unless the row says otherwise.
+THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`, then `make signoff THREADS=8
+SIGNOFF_JOBS=5 SIGNOFF_ARGS=--release` at commit 9662e08 on the same base
+databases (B1's edit made again from them). Every figure below is run 20's unless the row says otherwise.
+
+Release 2.0 is run 20: the base `lopperblade` and the metal-only stepping B1
+`lopperblade-b1`, both signed off with the release bars.
 
 * The four-state check (`make four-state`: the final netlist with the kit's
   cell models in Icarus) passes on run 20's base final netlist: `res_valid`,
   `res_last` and every `scan_out` bit are known after reset, with 0 faults
   in the status and ID replies. It passes on B1's final netlist too (`make
   b1-four-state`), and the check's rows are out of signoff/pending.
-* Sign-off of run 20: `make signoff` ended with `SIGNOFF BRANCHES PASSED:
-  signoff-base signoff-checks signoff-b1`. Base: `SIGNOFF PASS lopperblade:
-  28 passed`; B1: `SIGNOFF PASS lopperblade-b1: 29 passed` (electrical,
-  rtl, drc, ir and frozen among them), both `--record` runs, whose figures
-  are in runs/signoff.csv. B1's XOR through M1 against the base passes (19
-  layers equal) and both revisions' views read back. The release bars
-  (`--release`) were not run on run 20.
-* Run 18, the previous layout, was signed off (`SIGNOFF PASS` with the
-  release bars for the base and B1), but its four-state check fails on six
-  `scan_out` bits, whose chains end on data registers without reset; its
-  databases are superseded by run 20's. No release is declared on run 20.
-  Release 1.0 (commit 0f550a3, run 17) no longer stands: its RTL has the
-  faults P1 to P4, two of which lose data, and its databases and views are
-  not to be used.
+* Sign-off with the release bars (`make signoff SIGNOFF_ARGS=--release` at
+  commit 9662e08, runs/route-20.rst, Release sign-off): `SIGNOFF BRANCHES
+  PASSED: signoff-base signoff-checks signoff-b1`. Base: `SIGNOFF PASS
+  lopperblade: 29 passed`; B1: `SIGNOFF PASS lopperblade-b1: 30 passed`,
+  lock and record (17 of 17 figures within their bar of runs/signoff.csv)
+  among them, nothing open for either. B1's XOR through M1 against the base passes (19
+  layers equal) and both revisions' views read back.
+* Release 1.0 (commit 0f550a3, run 17) and run 18's layouts are
+  superseded: release 1.0's RTL has the faults P1 to P4, two of which lose
+  data, and run 18's chains end six `scan_out` bits on data registers
+  without reset, so its four-state check fails. Their databases and views
+  are not to be used.
 * The eight-channel derivative `lopperblade-l8` carries the same fixes. Run
   L8-3 lays it out to GDS with the chain end flops: `SIGNOFF FAIL`, 26
   passed, on one clock pin's slew (pending) and an obsolete pending row;
@@ -47,8 +49,9 @@ THREADS=8 SIGNOFF_JOBS=5 SIGNOFF_ARGS=--record`. Every figure below is run
 
 ## Release notes
 
-What run 20 delivers for the base `lopperblade` and the metal-only stepping
-B1 (`lopperblade-b1`), not released (Status):
+Release 2.0 (run 20; databases built at commit c1ee1db, release bars passed
+at commit 9662e08) delivers, for the base `lopperblade` and the metal-only
+stepping B1 (`lopperblade-b1`):
 
 * Function: the drift-compensated speckle correlator of doc/specification.rst
   at six lag channels (12 SRAM macros), 1.024 GHz core and 800 MHz fabric
@@ -97,7 +100,7 @@ Closed:
   doc/physical.rst.
 * Testbench, coverage and mutants: bench 16 of 16 with the runs of P1 to P4
   (tb/README.rst), coverage 100% of lines and branches, mutants 30 of 30 in
-  the first draw and 19 of 20 in the control draw (run 18's sign-off). The
+  the first draw and 19 of 20 in the control draw (run 20's sign-off). The
   control draw's survivor 104 is proved equivalent at the outputs of
   ``packet_unit`` by k-induction under the interface's minimum reset
   length, at six and at eight channels (``scripts/mutant_proof.py``,
@@ -119,26 +122,24 @@ Closed:
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
   c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
   357d3d2 in about 26 min, 2ad1b33 in 20 min 43 s, a89e8f8 in 16 min
-  47 s and c1ee1db in 27 min 55 s, all at THREADS=4 beside other runs
-  (ebe9899, 357d3d2, 2ad1b33 and c1ee1db beside layout or sign-off runs).
+  47 s, c1ee1db in 27 min 55 s and 9662e08 in 35 min 30 s, all at
+  THREADS=4 beside other runs (ebe9899, 357d3d2, 2ad1b33, c1ee1db and
+  9662e08 beside layout or sign-off runs).
 
 Open:
 
-* Run 20's sign-off: run 20 is signed off by `--record` runs only; the
-  release bars (`signoff run --release`, lock and record compared) were
-  not run on it, so no release is declared.
 * The derivative's run L8-3 predates two flow changes that run 20 has: the
   scan stitch places each end flop beside its chain's last flop (commit
   4f25029), and the routed-database ECO stands each slew buffer beside its
   net's driver (commit c1ee1db). Run L8-3's figures come from commit
   5297ec9; the derivative is not laid out again with the head's flow.
 * B1's rtl check found no partner for 57 registers of the patched RTL
-  (registers that the base's synthesis merged or recoded) and failed in the
-  record run; they are listed under ``[[retimed]]`` in
-  signoff/lopperblade_b1.toml, so 356 of 57,417 compare points rest on the
-  random runs (the base's check: 55). The base's rtl check pairs the same
-  registers against the base's RTL; why B1's does not was not found
-  (runs/route-18.rst).
+  (registers that the base's synthesis merged or recoded) in run 18's record
+  run and failed; they are listed under ``[[retimed]]`` in
+  signoff/lopperblade_b1.toml. With them listed, run 20's release run rests
+  51 of B1's 57,288 compare points on random cycles (the base's: 48 of
+  57,285). The base's rtl check pairs the same registers against the base's
+  RTL; why B1's does not was not found (runs/route-18.rst).
 * The tie pins of the 130 clusters that B1 does not take keep the base's tie
   routes, since taking up every cluster's tie net did not converge; a later
   stepping using them would add V1 places (doc/b1.rst).
@@ -164,7 +165,8 @@ Open:
 ## Targets and results
 
 Figures from run 20 (runs/route-20.rst), from the make or stage named in the
-row; sign-off figures from run 20's `signoff run --record` (runs/signoff.csv).
+row; sign-off figures from run 20's `signoff run --release` (runs/route-20.rst,
+Release sign-off), which lie within their bar of runs/signoff.csv.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -177,7 +179,7 @@ row; sign-off figures from run 20's `signoff run --record` (runs/signoff.csv).
 | skew | at most 80 ps | clk_core 68.6 / 63.7 / 63.3 ps; clk_fabric 10.4 / 10.2 / 10.6 ps | `make clock-check` |
 | outline | 1.6:1, 54% utilization, die at most 60,000 um2 | 305.4 x 190.9 um core (1.600:1), 54.1%, die 59,963 um2 | scripts/check_floorplan.py, outline report |
 | detailed route | no violation | 0; 0 after the ECO route, the V1 guard and the prewire | flow logs |
-| static IR drop | at most 3% per rail | passes (ir 2 of 2) | sign-off |
+| static IR drop | at most 3% per rail | 2.02% (14.1 mV) on VDD, 2.26% (15.8 mV) on VSS | sign-off |
 | DRC | no class beyond a stock block's | passes; deck on 124 of 620 windows | sign-off |
 | LVS | clean | passes (metal traced to cell pins; the kit has no device deck) | sign-off |
 | SLVT share | at most 32% of cells | 1.3% of 103,308 cells | scripts/check_floorplan.py |
@@ -186,7 +188,7 @@ row; sign-off figures from run 20's `signoff run --record` (runs/signoff.csv).
 | four-state after reset | no control output unknown | passes on the final netlist: res_valid, res_last and all eight scan_out bits known, status and ID replies exact | `make four-state` |
 | power | (reported) | 100.2 mW | sign-off |
 | cells | about 52,000 (plan estimate) | 101,687 at synthesis, corrected in doc/physical.rst | Yosys `stat` of the top, sign-off |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`--record` run; release bars not run) | make signoff |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 passed (lock and record included) | make signoff at 9662e08 |
 
 B1 (run 20's B1 edit on run 20's base final database):
 
@@ -197,7 +199,7 @@ B1 (run 20's B1 edit on run 20's base final database):
 | V1 places | as the base | 313,243 in both, 0 added, 0 dropped |
 | routing | clean | 0 router violations in the stub route; eco compare 0 held nets differ |
 | four-state after reset | no control output unknown | passes on the final netlist (`make b1-four-state`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`--record` run; release bars not run) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 passed (lock, record and frozen included) |
 
 ## Eight-channel derivative
 
