@@ -122,9 +122,10 @@ Closed:
   a595aea in 14 min 14 s, 0f550a3 in 18 min 14 s, b06da04 in 18 min 37 s,
   c3ca986 in 16 min 6 s, fbada9c in 16 min 55 s, ebe9899 in 32 min 6 s and
   357d3d2 in about 26 min, 2ad1b33 in 20 min 43 s, a89e8f8 in 16 min
-  47 s, c1ee1db in 27 min 55 s and 9662e08 in 35 min 30 s, all at
-  THREADS=4 beside other runs (ebe9899, 357d3d2, 2ad1b33, c1ee1db and
-  9662e08 beside layout or sign-off runs).
+  47 s, c1ee1db in 27 min 55 s, 9662e08 in 35 min 30 s and c9ee35d in
+  28 min 53 s, all at THREADS=4 (ebe9899, 357d3d2, 2ad1b33, c1ee1db and
+  9662e08 beside layout or sign-off runs, the others beside other runs or
+  alone).
 
 Open:
 
